@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and a
+second set of cases was read from the plan later. Each finding below was worked
+as a concrete case. The fix is in the specification (``doc/plan.rst`` and
+``doc/interface.rst``), and the last column names the bench run, model or layout
+run that covers it. Bench runs are named by their plusargs.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One step parity bit cannot tell step n from n+2. A chip left out of the masks at two steps can send a stale arrive that releases a later step, or lead by two steps and hang the barrier. A late done pulse counts for the next step.
+     - serious
+     - Arrival credit per slot and cluster, counting up on arrivals and down on every release. The flag is set while the credit is above zero, and the parity is checked against the credit.
+     - Barrier message model; bench run ``test=barrier_credit``
+   * - R2
+     - Burst requests while a burst remains leave 16 results at burst 4 with no last request, and burst 1 never ends a transfer.
+     - serious
+     - Burst only while more than a burst remains, then single requests and one last-single. Words are counted as read.
+     - DMA handshake model; bench run ``test=dma``
+   * - R3
+     - With the wrong sign of the synchronizer offset, a short delay reads a word one lap old and a 7-bit window check passes it.
+     - serious
+     - A word waits ``delay - S``. The legal delay range is 12 to 116, derived in the specification, and the window check compares 24-bit times.
+     - Bench run ``test=delay_sweep``
+   * - R4
+     - Reloading ``rx_time`` can move S by one, so a trained group shifts one slot with nothing flagged.
+     - serious
+     - Every reload voids the group's delays, numbered loads, a 128-cycle settle time, a never-reset time synchronizer, and loads only when two successive samples differ by one.
+     - Bench run ``test=rx_reset``
+   * - R5
+     - After a receive reset alone the buffer still holds old words with valid, arrive and good CRC.
+     - serious
+     - No word older than the last load leaves as valid. Lanes out of window are forced invalid.
+     - Bench run ``test=rx_reset``; four-state run ``xcheck``
+   * - R6
+     - Clock-gated registers miss their synchronous reset, and a disabled lane's last arrive word is recaptured every step.
+     - serious
+     - Gate enables ORed with the reset. Valid, arrive and parity flops are not gated and are forced low when disabled.
+     - Bench run ``test=lane_disable``; four-state run ``xcheck``
+   * - R7
+     - A reset of one side of the latency FIFO alone shows more entries than it holds or raises a burst from a torn pointer.
+     - serious
+     - Each raw reset resets both sides of every crossing. ``cfg_ack`` and the DMA requests stay low until both sides are out of reset.
+     - Bench runs ``test=core_reset`` and ``test=cfg_reset``
+   * - R8
+     - No way to start the first schedule after reset.
+     - moderate
+     - Idle after reset and halt. Start makes the loaded bank active at step 0.
+     - Bench run ``test=schedule``
+   * - R9
+     - Clock insertion over 350 ps with an RVT tree, a weak gate stage and a late group.
+     - serious
+     - Early offsets only, LVT clock cells, ICGx2 or larger, clock wiring on M5 and above, clock ports in the middle of their groups.
+     - Clock tree stage; ``scripts/clock_check.py``
+   * - R10
+     - IR drop read against every top strap shows little, the corner was not stated, and M6 and M8 were both horizontal.
+     - moderate
+     - 2% at SS, straps on M5 to M9 in alternating directions, fed at the top-layer pins.
+     - Sign-off ``power`` and ``ir`` checks
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 24-bit results cross from the receive clock to the core with no stated scheme.
+     - moderate
+     - Held register qualified by a synchronized toggle.
+     - Sign-off ``crossings``; bench run ``test=dma``
+   * - L2
+     - Repeated training requests could overflow the 16-entry FIFO.
+     - minor
+     - One result per lane and request, and a full FIFO holds results in their lanes.
+     - Bench run ``test=dma``
+   * - L3
+     - A lost arrive word has no stated recovery.
+     - moderate
+     - ``WAIT_FLAGS`` names the missing flags and ``FORCE_ARRIVE`` supplies them.
+     - Bench run ``test=barrier_credit``
+   * - L4
+     - Only M5 to M7 pass over a register file.
+     - minor
+     - Rows of register files at least 10 um apart, with 2 um halos on the sides without pins.
+     - Floorplan stage; ``scripts/check_floorplan.py``
+   * - L5
+     - The instance estimate at 16 lanes is below 50,000, and 18 or 20 lanes do not fit the 32-bit schedule word.
+     - minor
+     - ``LANES`` stays at 16. The planned size is corrected in the specification, not padded.
+     - Trial synthesis record in ``runs/``
+
+Cases from the second reading
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Credits have no defined value at start. Keeping them releases step 0 early, and clearing them at start discards an arrival that came before the start.
+     - serious
+     - Clear credits is a command accepted only in idle. Start clears nothing.
+     - Barrier message model; bench run ``test=schedule``
+   * - S2
+     - An armed swap takes effect in different repetitions on different chips.
+     - serious
+     - ``SWAP_AT`` names a repetition common to all chips, and a passed one is refused.
+     - Barrier message model; bench run ``test=schedule``
+   * - S3
+     - An asynchronously asserted reset clears the two flops of a toggle handshake at different edges, which looks like a new result.
+     - serious
+     - Two plain flops after each reset synchronizer. Every synchronous reset and clock-gate enable comes from the second, so assertion is synchronous and timed.
+     - ``rtl/reset_sync.sv``; bench run ``test=rx_reset``
+   * - S4
+     - A delay measured before a reload validates a lane in the wrong slot.
+     - serious
+     - Load numbers in every result. A delay write under an old number is refused.
+     - Bench run ``test=rx_reset``
+   * - S5
+     - Halting one chip stops its neighbours from completing their halt.
+     - serious
+     - ``HALT_AT`` names a common repetition, and abort takes a waiting barrier to idle at once.
+     - Barrier message model; bench run ``test=schedule``

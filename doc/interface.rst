@@ -1,0 +1,506 @@
+Interface of link_sync
+======================
+
+``link_sync`` receives sixteen lanes from the two PHY groups on its west edge and
+delivers sixteen aligned slots to the processor array on its east edge. The host
+reaches its registers through a request and acknowledge port on the north edge,
+and a DMA controller drains the latency results through the same port. This page
+gives every port and register, and the outcome wherever two requests meet on one
+address or resource. Sizes are given for ``LANES = 16``.
+
+Ports
+-----
+
+All ports are ordinary CMOS levels. Lanes 0 to 7 form group A on ``clk_rxa`` and
+lanes 8 to 15 form group B on ``clk_rxb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - east
+     - Core clock, 1.0 GHz, chip PLL.
+   * - ``clk_rxa``
+     - in
+     - 1
+     - 
+     - west
+     - Word clock of PHY group A, 1.0 GHz, unknown phase to ``clk_core``.
+   * - ``clk_rxb``
+     - in
+     - 1
+     - 
+     - west
+     - Word clock of PHY group B, 1.0 GHz, unknown phase.
+   * - ``clk_cfg``
+     - in
+     - 1
+     - 
+     - north
+     - Board controller clock, 100 MHz, asynchronous.
+   * - ``rst_core_n``, ``rst_rxa_n``, ``rst_rxb_n``, ``rst_cfg_n``
+     - in
+     - 1 each
+     - async
+     - beside own clock
+     - Active-low reset of each domain. Assertion is asynchronous; release is synchronized.
+   * - ``rxa_word``
+     - in
+     - 512
+     - ``clk_rxa``
+     - west, south half
+     - Lane word of lanes 0 to 7, lane *l* at bits ``64l+63:64l``.
+   * - ``rxa_valid``
+     - in
+     - 8
+     - ``clk_rxa``
+     - west, south half
+     - Word strobe of lanes 0 to 7. Low means no word this cycle.
+   * - ``rxb_word``, ``rxb_valid``
+     - in
+     - 512, 8
+     - ``clk_rxb``
+     - west, north half
+     - The same for lanes 8 to 15 (lane 8 at bits 63:0).
+   * - ``east_data``
+     - out
+     - 1024
+     - ``clk_core``
+     - east
+     - Slot words, slot *s* at bits ``64s+63:64s``.
+   * - ``east_valid``
+     - out
+     - 16
+     - ``clk_core``
+     - east
+     - Slot valid, equal to bit 56 of the slot word.
+   * - ``east_release``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - One-cycle pulse for each step released.
+   * - ``east_done``
+     - in
+     - 16
+     - ``clk_core``
+     - east
+     - Cluster done, a one-cycle pulse per step and cluster.
+   * - ``tx_arrive``, ``tx_parity``
+     - out
+     - 1, 1
+     - ``clk_core``
+     - north
+     - Local arrival for the transmit block, with the step parity.
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 12, 32
+     - ``clk_cfg``
+     - north
+     - Register request.
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - ``clk_cfg``
+     - north
+     - Register acknowledge and read data.
+   * - ``dma_breq``, ``dma_sreq``, ``dma_lsreq``
+     - out
+     - 1 each
+     - ``clk_cfg``
+     - north
+     - Burst, single and last-single requests to the DMA controller.
+   * - ``dma_clr``
+     - in
+     - 1
+     - ``clk_cfg``
+     - north
+     - Request clear from the DMA controller, one cycle.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - shift clocks
+     - north
+     - Scan shift enable and test mode. Both are low in functional use.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift clocks
+     - north
+     - Scan chains. ``scan_out`` is low in functional use.
+
+Lane word
+---------
+
+A lane word carries 56 signal bits and an 8-bit header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 55:0
+     - data
+     - Signal bits. In a training word, bits 23:0 hold the sender's time ``T``.
+   * - 56
+     - valid
+     - The word carries signal data for its slot.
+   * - 57
+     - arrive
+     - The sender has arrived at its current step. Counted only with valid.
+   * - 58
+     - parity
+     - The sender's step parity.
+   * - 63:59
+     - crc
+     - CRC-5 over bits 58:0.
+
+The CRC uses the polynomial x^5 + x^2 + 1 with the register preset to all ones.
+Bits 58 down to 0 are shifted in, most significant first, and the final register
+value, without inversion, is the field (bit 63 is the register's most significant
+bit). For one input bit ``d`` the register ``c`` becomes
+``{c[3:0], 1'b0} ^ ((c[4] ^ d) ? 5'b00101 : 5'b00000)``.
+
+A word is taken only in a cycle where its ``rxa_valid`` or ``rxb_valid`` bit is
+high. A taken word whose CRC field matches is good. A good word with valid low
+and arrive high is a training word. A good word with valid and arrive low is
+idle.
+
+The delay buffer stores every cycle's word in this form, and the slot carries it
+to ``east_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Stored field
+   * - 55:0
+     - data as received
+   * - 56
+     - valid: word taken, good, valid bit set
+   * - 57
+     - arrive: as valid, and the arrive bit set
+   * - 58
+     - parity as received
+   * - 59
+     - crc error: word taken and CRC field wrong
+   * - 63:60
+     - zero
+
+In a cycle with the strobe low, the stored word is all zeros apart from the data
+bits, which are unspecified.
+
+On ``east_data`` the valid, arrive and parity bits of a slot are low while its
+lane is not aligned, not enabled, or read out of window. The data bits and bit 59
+of such a slot are unspecified. ``east_valid[s]`` equals ``east_data[64s+56]``.
+
+Slot timing
+-----------
+
+A word that its sender sent at sender time ``T`` (the time in a training word,
+and one more for each following word of that lane) is on ``east_data`` in the
+``clk_core`` cycle in which ``local_time`` equals ``T + TARGET[lane] + 4``,
+once the lane is aligned. The 4 is the read pipeline (address, RAM, crossbar,
+output register). All aligned slots of one cycle therefore carry words with equal
+``T + TARGET``. Bits 63:60 of every slot word are zero.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``clk_cfg``. The host raises ``cfg_req``
+with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The block performs the
+access and raises ``cfg_ack``, with ``cfg_rdata`` valid for a read. The host then
+lowers ``cfg_req``, and the block lowers ``cfg_ack`` in a following cycle.
+``cfg_rdata`` is zero while ``cfg_ack`` is low and for a write.
+
+A request is taken only when ``cfg_req`` has been low in at least one ``clk_cfg``
+cycle since the previous request was taken. The host must hold ``cfg_req`` low
+while it resets the block, because the register that holds this rule has no
+reset. An access to a core register takes
+about 3 core cycles and 4 to 6 ``clk_cfg`` cycles. Accesses to the FIFO and DMA
+registers (``0x060`` to ``0x06F``) are served on ``clk_cfg`` and take 2 cycles.
+
+Addresses count 32-bit words. Unused addresses read zero and ignore writes.
+Every register resets with ``rst_core_n`` except those marked cfg, which reset
+with ``rst_cfg_n`` or ``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4C530001``
+     - Block identifier and version.
+   * - ``0x001``
+     - ``LANE_ENABLE``
+     - RW
+     - 0
+     - [15:0] lane enable.
+   * - ``0x002``
+     - ``TIME``
+     - RW
+     - 0
+     - [23:0] ``local_time``. A write loads it and reloads both groups.
+   * - ``0x003``
+     - ``REALIGN``
+     - WO
+     - 
+     - [0] reload group A, [1] reload group B.
+   * - ``0x004``
+     - ``TRAIN``
+     - RW
+     - 0
+     - Write [15:0]: request a measurement on each lane named. Read [15:0]: lanes whose measurement is not yet queued.
+   * - ``0x005``
+     - ``GROUP_STATUS``
+     - RO
+     - 0
+     - [7:0] load number of group A, [15:8] of group B, [16] group A settled, [17] group B settled.
+   * - ``0x006``
+     - ``LANE_STATUS``
+     - RO
+     - 0
+     - [15:0] lane aligned.
+   * - ``0x007``
+     - ``LANE_ERRORS``
+     - RW1C
+     - 0
+     - [15:0] read out of window, [31:16] delay write refused. Sticky.
+   * - ``0x010``
+     - ``BARRIER_CMD``
+     - WO
+     - 
+     - [1:0]: 1 start, 2 abort, 3 clear credits. 0 does nothing.
+   * - ``0x011``
+     - ``BARRIER_STATUS``
+     - RO
+     - 0
+     - [0] running, [1] active bank, [2] swap armed, [3] halt armed, [15:8] step index, [31:16] repetition.
+   * - ``0x012``
+     - ``SWAP_AT``
+     - RW
+     - 0
+     - [15:0] repetition. A write arms a swap at the end of that repetition. Read gives the last accepted value.
+   * - ``0x013``
+     - ``HALT_AT``
+     - RW
+     - 0
+     - [15:0] repetition. A write arms a halt at the end of that repetition. Read gives the last accepted value.
+   * - ``0x014``
+     - ``SCHED_LENGTH``
+     - RW
+     - 0
+     - [7:0] steps minus one of the inactive bank. Refused while a swap is armed.
+   * - ``0x015``
+     - ``WAIT_FLAGS``
+     - RO
+     - 0
+     - [15:0] slots and [31:16] clusters that the current step's mask names and whose flag was clear in the latest cycle B. Zero while idle.
+   * - ``0x016``
+     - ``FORCE_ARRIVE``
+     - WO
+     - 
+     - [15:0] slots, [31:16] clusters. Adds one to the credit of each named.
+   * - ``0x017``
+     - ``BARRIER_ERRORS``
+     - RW1C
+     - 0
+     - [15:0] parity error per slot, [16] command refused, [17] schedule write refused, [18] swap or halt refused. Sticky.
+   * - ``0x018``
+     - ``CREDIT_OVERFLOW``
+     - RW1C
+     - 0
+     - [15:0] slots, [31:16] clusters whose credit held at a bound. Sticky.
+   * - ``0x019``
+     - ``RELEASE_COUNT``
+     - RO
+     - 0
+     - [31:0] releases since core reset.
+   * - ``0x020`` + lane
+     - ``ERROR_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] words read with a CRC error, [31:16] reads out of window. Both saturate.
+   * - ``0x030`` + lane
+     - ``TARGET``
+     - RW
+     - 0
+     - [7:0] compiled latency of the lane.
+   * - ``0x040`` + slot
+     - ``XBAR_SELECT``
+     - RW
+     - slot
+     - [3:0] physical lane that feeds the slot.
+   * - ``0x050`` + lane
+     - ``DELAY``
+     - RW
+     - 0
+     - Write: a result word (below). Read: [7:0] delay, [21] delay accepted under the current load number, [31:24] that load number while [21] is set, else zero.
+   * - ``0x060``
+     - ``FIFO_DATA``
+     - RO, cfg
+     - 
+     - Read takes the oldest result word. Zero when empty.
+   * - ``0x061``
+     - ``FIFO_STATUS``
+     - RO, cfg
+     - 0
+     - [4:0] entries, [8] read while empty (sticky; write 1 clears).
+   * - ``0x062``
+     - ``DMA_CTRL``
+     - RW, cfg
+     - 0
+     - [1:0] burst (0: 1, 1: 4, 2: 8, 3: 16 words), [27:16] transfer length. Read gives the burst code, [27:16] the words left, [31] active.
+   * - ``0x100`` + step
+     - ``SCHEDULE``
+     - RW
+     - 
+     - Word of the inactive bank: [15:0] arrive mask (slots), [31:16] done mask (clusters).
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - delay, ``TARGET - L`` modulo 256
+   * - 15:8
+     - ``L``, the measured latency, held at 255 when larger
+   * - 19:16
+     - lane
+   * - 20
+     - out of range: ``TARGET - L`` lies outside 12 to 116
+   * - 21
+     - one, which marks a result
+   * - 23:22
+     - zero
+   * - 31:24
+     - load number of the lane's group when it was measured
+
+A write to ``DELAY`` is accepted when bits 31:24 equal the group's current load
+number, bit 20 is zero and bits 7:0 lie from 12 to 116. Otherwise it changes
+nothing and sets the lane's refused bit in ``LANE_ERRORS``. The host normally
+writes the result word back unchanged.
+
+DMA requests
+------------
+
+Writing ``DMA_CTRL`` with a length ``N`` of 1 or more starts a transfer of ``N``
+words with burst size ``B``. It drops any request that is high and replaces a
+transfer in progress. A length of 0 stops the transfer. Words are counted as they
+are read from ``FIFO_DATA``.
+
+At most one request is high. A request is raised only when none is high, when
+``dma_clr`` is low, and when the FIFO holds enough words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words left
+     - FIFO entries
+     - Request
+   * - more than ``B``
+     - ``B`` or more
+     - ``dma_breq``
+   * - 2 to ``B``
+     - 1 or more
+     - ``dma_sreq``
+   * - 1
+     - 1 or more
+     - ``dma_lsreq``
+
+A request stays high until ``dma_clr`` is sampled high and is low in the next
+cycle. Only reads of ``FIFO_DATA`` that take an entry count against the words
+left. Every transfer therefore ends on exactly one ``dma_lsreq``. For example,
+16 results at burst 4 give three burst requests, three single requests and one
+last-single request.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``XBAR_SELECT`` written while its slot carries traffic
+     - The select changes at one core edge. Every slot word comes whole from the old or the new lane.
+   * - ``DELAY`` written with a new value while the lane is aligned
+     - The read address moves at one core edge, so the slot can repeat or skip words once. The lane stays aligned. The host disables the lane first if that matters.
+   * - ``DELAY`` written while a reload of its group is pending
+     - Refused, because the result carries the old load number.
+   * - ``SCHEDULE`` written while a swap is armed
+     - Refused, with the schedule-write bit set in ``BARRIER_ERRORS``.
+   * - ``SWAP_AT`` or ``HALT_AT`` naming a repetition already passed, or written while idle
+     - Refused, with bit 18 set. Nothing is armed.
+   * - Swap and halt armed for the same repetition
+     - Both act at its end. The new bank becomes active and the barrier goes idle.
+   * - Start, or clear credits, while running
+     - Refused, with bit 16 set.
+   * - Arrive word and release in one cycle
+     - Both count. The credit keeps its value.
+   * - ``FORCE_ARRIVE`` bit and arrive word in one cycle
+     - Both count, so the credit rises by two.
+   * - Clear credits and an arrive word in one cycle
+     - The clear wins, so the credit is zero.
+   * - ``SCHEDULE`` read in the cycle of a swap
+     - It reads the bank that is inactive when the RAM is accessed, which is the bank that was just active.
+   * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
+     - The new repetition replaces the armed one, if it is not passed.
+   * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
+     - Refused.
+   * - FIFO push and pop in one cycle
+     - Both happen. The pop takes the oldest entry, which is never the one being pushed into an empty FIFO.
+   * - FIFO full when a result is ready
+     - The result waits in its lane. Nothing is lost, and later results of other lanes wait behind it in lane order.
+   * - ``dma_clr`` in the cycle a new result enters the FIFO
+     - The request drops. The new entry counts from the next decision.
+   * - Two training requests for one lane before its result is queued
+     - They merge into one measurement.
+   * - Register access in flight when either ``rst_core_n`` or ``rst_cfg_n`` asserts
+     - Never acknowledged. The host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
+   * - Request raised in the first ``clk_cfg`` cycle after a reset ends
+     - Performed once the block has left reset. ``cfg_ack`` stays low until then.
+
+Resets
+------
+
+Each reset asserts at once, without a clock, and its release reaches the logic
+two to four cycles later on each clock that it affects. A reset of one domain
+also resets both sides of every crossing into or out of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_core_n``
+     - Every register returns to its reset value. ``local_time`` is 0, the barrier is idle with zero credits and parity, the FIFO is empty, the DMA transfer stops, and every lane is unaligned. The receive groups and the cfg side of the port are reset with it. After the release both groups are reloaded, so the load numbers become 1.
+   * - ``rst_rxa_n`` or ``rst_rxb_n``
+     - That group's receivers and the core side of its crossings are reset. Its lanes become unaligned, their pending measurements are dropped, and a reload of the group follows the release. The load number is kept and increases with the reload. The other group, the barrier and the FIFO run on.
+   * - ``rst_cfg_n``
+     - The register port, the FIFO on both sides and the DMA logic are reset. Queued results are lost and requests drop. Core registers, the lanes and the barrier run on.
+
+While a domain behind a port is in reset, the port takes nothing. ``cfg_ack``
+and the DMA requests fall within three ``clk_cfg`` edges after ``rst_cfg_n`` or
+``rst_core_n`` falls, and stay low while either holds the port in reset. Lane words are ignored while their group is in reset, and
+``east_done`` is ignored while the core is in reset.
