@@ -12,4 +12,9 @@ SIM ?= poppy
 SIM_RUN = $(SIM) sim
 
 EQUIV ?= eqcheck
-EQUIV_RUN = $(EQUIV) --threads $(THREADS)
+# threads and budgets are set in the job file, which takes no other option
+EQUIV_RUN = $(EQUIV) --config
+
+ifeq ($(filter tools/equiv.mk,$(MAKEFILE_LIST)),)
+include tools/equiv.mk
+endif
