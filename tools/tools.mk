@@ -7,6 +7,8 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 LAYOUT ?= laypnr
 LAYOUT_RUN = $(LAYOUT) -exit -no_init -threads $(THREADS)
+# the tree builder trades skew for slack unless its own bound is given
+CTS_ARGS ?= -max_skew 60
 
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
