@@ -53,3 +53,16 @@ $(eval $(call layout_stage,report,$(FLOW_DIR)/placed.odb,flow/timing.tcl $(SDC_F
 
 check_floorplan: $(FLOW_DIR)/placed.json
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/placed.json flow/settings.tcl
+
+# unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
+.PHONY: flow-checks
+flow-checks: $(FLOW_DIR)/placed.odb
+	$(if $(EXTRA_SDC),EXTRA_SDC=$(EXTRA_SDC)) $(LAYOUT_RUN) flow/flow_checks.tcl > $(FLOW_DIR)/flow_checks.log 2>&1; status=$$?; \
+	grep -E "STA-[0-9]+" $(FLOW_DIR)/flow_checks.log | grep -Ei "not found|matched no|no .* matched" && status=1; \
+	tail -n 5 $(FLOW_DIR)/flow_checks.log; exit $$status
+
+# the check must fail on a constraint that matches nothing and on unclocked registers
+.PHONY: flow-checks-fault
+flow-checks-fault: $(FLOW_DIR)/placed.odb
+	! $(MAKE) --no-print-directory flow-checks EXTRA_SDC=tests/cases/flow_checks/unmatched.sdc
+	! $(MAKE) --no-print-directory flow-checks EXTRA_SDC=tests/cases/flow_checks/unclocked.sdc

@@ -55,6 +55,8 @@ foreach entry $buffers {
   set row [expr {$lane / 4}]
   set column [expr {$lane % 4}]
   set x [expr {$core_x0 + $input_strip + $column * $column_pitch + $macro_halo}]
+  # the pins are reached from M3 and M5 tracks only at one phase of their common pitch
+  set x [expr {floor(($x - $lane_buffer_phase) / $track_period) * $track_period + $lane_buffer_phase}]
   set y [expr {$field_y0 + ($row + 0.5) * $row_pitch - $buffer_height / 2}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
 }
@@ -73,6 +75,12 @@ place_macro -macro_name [[lindex $schedules 1 1] getName] -location [list $x $y]
 foreach entry [concat $buffers $schedules] {
   set inst [lindex $entry 1]
   $inst setPlacementStatus FIRM
+  if {[[$inst getMaster] getName] eq $lane_buffer_master} {
+    set phase [expr {fmod(double([[$inst getBBox] xMin]) / $dbu, $track_period)}]
+    if {abs($phase - $lane_buffer_phase) > 0.0005} {
+      error "[$inst getName] sits at track phase $phase um, not $lane_buffer_phase um"
+    }
+  }
   set box [$inst getBBox]
   puts [format "%-40s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]

@@ -62,6 +62,9 @@ set lane_field_share 0.62
 set input_strip 6.0
 set macro_halo 2.0
 set lane_row_gap_min 10.0
+# mirrored lane buffers land their M4 pins under M3 and M5 tracks only at this x phase
+set track_period 0.144
+set lane_buffer_phase 0.139
 set schedule_gap 12.0
 
 # pins

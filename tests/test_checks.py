@@ -1,0 +1,132 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPTS = ROOT / "scripts"
+CASES = ROOT / "tests" / "cases"
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+CELL_LEFS = [KIT / "lef" / "asap7_tech_1x_201209.lef"] + [
+    KIT / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")]
+MACRO_LEFS = [KIT / "lef" / "fakeregfile_128x64.lef", KIT / "lef" / "fakeram7_256x32.lef"]
+TYPICAL_LIBS = sorted(
+    path for flavor in ("LVT", "RVT", "SLVT") for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+    for path in (KIT / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{flavor}_TT_nldm_2*.lib*"))
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            timeout=900)
+    return result.returncode, result.stdout
+
+
+# clock tree
+
+def test_clock_good():
+    code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_good_ss.txt'}")
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("case, miss", [
+    ("insertion", "insertion 400.0 ps"),
+    ("skew", "skew outside the scheduled groups"),
+    ("offset", "schedule on clk_core: offset"),
+    ("late", "lane_read on clk_core: a sink runs"),
+    ("cut", "cut short"),
+])
+def test_clock_bad(case, miss):
+    code, output = run("clock_check.py", "--report", f"SS={CASES / f'clock_{case}_ss.txt'}")
+    assert code == 1, output
+    assert miss in output
+
+
+def test_clock_group_without_sinks():
+    code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_good_ss.txt'}",
+                       "--group", "lane_read=fakeregfile_64x64/rclk")
+    assert code == 1, output
+    assert "no sink matches" in output
+
+
+# cell mix
+
+def test_cell_mix_good():
+    code, output = run("cell_mix_check.py", "--def", CASES / "cell_mix_good.def",
+                       "--lef", *CELL_LEFS, *MACRO_LEFS)
+    assert code == 0, output
+    assert "hold buffers 1," in output
+
+
+@pytest.mark.parametrize("case, miss", [("hold", "hold buffers 16.99%"), ("slvt", "SLVT 30.00%")])
+def test_cell_mix_bad(case, miss):
+    code, output = run("cell_mix_check.py", "--def", CASES / f"cell_mix_{case}.def",
+                       "--lef", *CELL_LEFS, *MACRO_LEFS)
+    assert code == 1, output
+    assert miss in output
+
+
+def test_cell_mix_unknown_master():
+    code, output = run("cell_mix_check.py", "--def", CASES / "cell_mix_good.def", "--lef", *CELL_LEFS)
+    assert code == 1, output
+    assert "fakeregfile_128x64 is in no LEF" in output
+
+
+# floorplan and layers
+
+def test_floorplan_good():
+    code, output = run("floorplan_targets.py", "--def", CASES / "floorplan_good.def",
+                       "--floorplan-report", CASES / "floorplan_good.log", "--lef", CELL_LEFS[0])
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("layout, report, miss", [
+    ("floorplan_m8.def", "floorplan_good.log", "on M8, above M7"),
+    ("floorplan_good.def", "floorplan_low.log", "starting utilization 40.59%"),
+    ("floorplan_good.def", "cell_mix_good.def", "no utilization figure"),
+    ("cell_mix_good.def", "floorplan_good.log", "height over width 1.400"),
+])
+def test_floorplan_bad(layout, report, miss):
+    code, output = run("floorplan_targets.py", "--def", CASES / layout,
+                       "--floorplan-report", CASES / report, "--lef", CELL_LEFS[0])
+    assert code == 1, output
+    assert miss in output
+
+
+def test_floorplan_cut_short(tmp_path):
+    layout = tmp_path / "cut.def"
+    text = (CASES / "floorplan_good.def").read_text()
+    layout.write_text(text[:text.index("END NETS")])
+    code, output = run("floorplan_targets.py", "--def", layout,
+                       "--floorplan-report", CASES / "floorplan_good.log", "--lef", CELL_LEFS[0])
+    assert code == 1, output
+    assert "cut short" in output
+
+
+# scan shift
+
+def scan(tmp_path, netlist, chains):
+    return run("scan_shift_sim.py", "--netlist", CASES / netlist, "--chains", CASES / chains,
+               "--lef", *CELL_LEFS, *MACRO_LEFS, "--liberty", *TYPICAL_LIBS,
+               "--clock", "clk", "--drive", "scan_en=1", "scan_mode=1", "--work", tmp_path / "scan")
+
+
+def test_scan_good(tmp_path):
+    code, output = scan(tmp_path, "scan_good.v", "scan_good.chains")
+    assert code == 0, output
+    assert "a: 64 bits out after 3 shifts, all right" in output
+
+
+def test_scan_clock_gate_off(tmp_path):
+    code, output = scan(tmp_path, "scan_gate_off.v", "scan_good.chains")
+    assert code == 1, output
+    assert "bits wrong at scan_out[1]" in output
+
+
+def test_scan_chain_order(tmp_path):
+    code, output = scan(tmp_path, "scan_good.v", "scan_swapped.chains")
+    assert code == 1, output
+    assert "expected port scan_in[1]" in output
