@@ -477,15 +477,17 @@ Where requests meet
    * - Two training requests for one lane before its result is queued
      - They merge into one measurement.
    * - Register access in flight when either ``rst_core_n`` or ``rst_cfg_n`` asserts
-     - Never acknowledged. The host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
+     - An access that completes in the first two ``clk_cfg`` edges after the assertion can still be acknowledged, because the reset reaches the port logic through two timed flops. Any later one is never acknowledged, and the host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
    * - Request raised in the first ``clk_cfg`` cycle after a reset ends
      - Performed once the block has left reset. ``cfg_ack`` stays low until then.
 
 Resets
 ------
 
-Each reset asserts at once, without a clock, and its release reaches the logic
-two to four cycles later on each clock that it affects. A reset of one domain
+Each reset clears its synchronizers at once, without a clock. Both its assertion
+and its release then reach the logic through two more flops on each clock that it
+affects, so the logic enters reset two edges after the input falls and leaves it
+two to four edges after the input rises. A reset of one domain
 also resets both sides of every crossing into or out of that domain.
 
 .. list-table::

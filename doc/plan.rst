@@ -284,11 +284,26 @@ writes only the inactive bank.
      - When the last step of repetition r releases, the barrier goes idle.
 
 A schedule repeats from step 0 until a swap or halt acts. The repetition count is
-16 bits and counts from the start.
+16 bits, counts from the start and must not wrap within a run. ``SWAP_AT`` and
+``HALT_AT`` are accepted while running for any repetition from the current one
+on. The release that ends a halting repetition still pulses ``east_release`` and
+counts every credit down, and no ``tx_arrive`` follows it. Abort disarms both,
+wins over a release in the same cycle, and keeps the credits, ``p`` and the
+repetition count. Credits count arrivals and done pulses while idle as well as
+while running.
 
 The chips of a system are started together like this. All are halted at a common
 repetition (or aborted), the links fall quiet, every chip gets clear credits,
-and then every chip gets start. Arrivals count from the clear, and start clears
+and then every chip gets start. Quiet means that no arrive word is in flight on
+any link and no done pulse is pending. Clear credits is needed before every
+start, also on one chip after an abort, because a done pulse of an aborted step
+stays in its credit. Every chip loads the same schedule into its inactive bank
+before start and before a swap. If any chip refuses ``SWAP_AT`` or ``HALT_AT``,
+the host aborts every chip and starts again from clear credits, so the host names
+a repetition far enough ahead to reach every chip first. The array sends one
+done pulse per cluster and step, only after the step has begun, and every chip
+sends exactly one arrive word per step on every link, masked or not, so the
+credits stay in step. Arrivals count from the clear, and start clears
 nothing, so an arrival that reaches a chip before its own start is kept. Swaps
 and halts name a repetition common to all chips, so all chips change schedule and
 stop at the same point whatever the order in which their ports were written. A
