@@ -1,0 +1,35 @@
+include tools/tools.mk
+include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
+include tb/bench.mk
+-include model/murphi/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/link_sync.toml
+PYTEST ?= python3 -m pytest
+
+.DEFAULT_GOAL := all
+.PHONY: all lint test signoff signoff-slack ci layout views
+
+all: finish offsets
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
+
+test:
+	$(PYTEST) -q tests
+
+layout: finish
+
+# whole sign-off from the committed sources, then the checks that it leaves to the project
+signoff: finish offsets
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) -k own-checks xcheck scan-shift-check
+
+# between layouts
+signoff-slack: finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack -j $(THREADS)
+
+ci:
+	tests/ci.sh

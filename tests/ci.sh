@@ -1,0 +1,57 @@
+#!/bin/bash
+# every landing: function checks, the flow through placement, the proof of its
+# netlist, early sign-off, the floorplan targets and the unit tests
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+  signoff run signoff/link_sync.toml --only lock,design,bench,mutants --out build/ci/function -j 8 \
+    > build/ci/function.log 2>&1
+  tail -n 25 build/ci/function.log
+  verdict build/ci/function.log
+}
+
+early_signoff() {
+  signoff run signoff/link_sync.toml --early build/flow/placed.def --out build/ci/early -j 4 \
+    > build/ci/early.log 2>&1
+  tail -n 15 build/ci/early.log
+  verdict build/ci/early.log
+}
+
+mkdir -p build/ci
+step function function_checks
+step flow make place
+step flow-checks make flow-checks
+step equivalence make equiv-placed
+step early early_signoff
+step floorplan make check_floorplan
+step unit-tests python3 -m pytest -q tests
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
