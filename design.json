@@ -21,30 +21,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_rxa", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_rxb", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_cfg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_rxa",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_rxb",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rxa_n", "active": "low", "sync": false},
-    {"port": "rst_rxb_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rxa_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxb_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "link_sync_tb",
-    "files": ["tb/link_sync_tb.sv"],
+    "files": [
+      "tb/link_sync_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=barrier",
+      "+test=schedule",
+      "+test=dma",
+      "+test=registers",
+      "+test=errors",
+      "+test=resets",
+      "+test=sweep",
+      "+test=realign"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/link_sync_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
