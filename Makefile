@@ -33,3 +33,10 @@ signoff-slack: finish
 
 ci:
 	tests/ci.sh
+
+# small copy of the layout picture for the README
+doc/link_sync.png: build/layout/link_sync.png
+	convert $< -resize 400x -colors 64 PNG8:$@
+
+picture: doc/link_sync.png
+.PHONY: picture

@@ -136,7 +136,7 @@ lanes 8 to 15 form group B on ``clk_rxb``.
      - 16, 16
      - shift clocks
      - north
-     - Scan chains. ``scan_out`` is low in functional use.
+     - Scan chains. In functional use ``scan_out`` shows the last flop of each chain and carries no meaning.
 
 Lane word
 ---------
@@ -202,7 +202,11 @@ bits, which are unspecified.
 
 On ``east_data`` the valid, arrive and parity bits of a slot are low while its
 lane is not aligned, not enabled, or read out of window. The data bits and bit 59
-of such a slot are unspecified. ``east_valid[s]`` equals ``east_data[64s+56]``.
+of such a slot are unspecified, with two exceptions. After a core reset every
+slot word is zero until the lane that feeds the slot is enabled. While the lane
+that feeds a slot is disabled, the slot's data bits and bit 59 keep their value,
+also when ``XBAR_SELECT`` moves the slot to another disabled lane.
+``east_valid[s]`` equals ``east_data[64s+56]``.
 
 Slot timing
 -----------

@@ -350,3 +350,686 @@ and the 218 ps access is taken as 240 ps. Figures resting on these views are
 estimates. The kit's model of the register file has the wrong ports, so the
 project has its own (``rtl/macros/fakeregfile_128x64.sv``), which reads the old word
 when a read and a write of one address meet.
+
+Size
+----
+
+``LANES`` is 16. A schedule word holds 16 arrive bits and 16 done bits, so 16 is
+the most lanes that the required 256x32 schedule RAMs allow. At 16 lanes the block
+is smaller than the requirement's estimate of 50,000 placed instances, and the
+planned size is corrected here to the measured one. No logic is added to reach
+the estimate.
+
+The figures below come from one build of the layout flow, the one that sign-off
+run ``phys1`` checked. Instances are counted without tap, filler and decap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Registers
+     - Macros
+     - Cell area (um2)
+   * - synthesis
+     - 35,678
+     - 8,413
+     - 18
+     - 6,089 (flops counted as scan flops)
+   * - placed, with port buffers and scan chains
+     - 43,627
+     - 8,413
+     - 18
+     - 6,717
+   * - routed, with clock trees and hold buffers
+     - 46,826
+     - 8,413
+     - 18
+     - 7,044
+
+The planned size of ``link_sync`` is therefore about 47,000 placed instances
+(46,826 standard cells and 18 macros). The routed cells are made up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - registers
+     - 8,413
+   * - logic gates
+     - 21,724
+   * - inverters
+     - 6,595
+   * - buffers at the ports and from slew, fan-out and setup repair
+     - 5,456
+   * - hold buffers
+     - 2,935
+   * - clock buffers, 18 of them for the early memory groups
+     - 510
+   * - clock gates
+     - 48
+   * - tie cells
+     - 1,145
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist. Its standard cells take
+6,089.3 um2, with every flop counted as the scan flop that replaces it. The macros
+take 5,196.6 um2, which is 16 x 8.36 x 33.6 um plus 2 x 8.36 x 42.0 um. At the
+starting utilization of 46% the core needs 11,285.9 / 0.46 = 24,534.6 um2. With a
+margin m = 2.16 um on every side and a die 1.4 times as tall as wide, the die
+width w solves (w - 2m)(1.4w - 2m) = 24,534.6 um2, which gives w = 136.09 um. The
+core width is then rounded to whole sites of 0.054 um and the core height to whole
+pairs of 0.27 um rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - core
+     - 131.76 x 186.30 um, 24,546.9 um2
+   * - die
+     - 136.08 x 190.62 um, 25,939.6 um2
+   * - height over width
+     - 1.401
+   * - starting utilization
+     - 45.98%
+   * - routed utilization, with taps
+     - 50.7%
+
+Tap cells stand in every row at most 25 um apart.
+
+Regions
+~~~~~~~
+
+The data flow runs from west to east. Lane words enter on the west edge, wait in
+the lane buffers, cross the crossbar and leave on the east edge. The barrier sits
+between the slot registers and the east done registers, and the host logic lies
+along the north edge below its pins. Only the memories and the pins are placed by
+script. Timing-driven global placement, at a target density of 0.60, puts the
+logic in the regions below, and the table gives where most of each unit's cells
+lie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um from the lower left)
+     - Contents
+   * - input strip
+     - x 2.2 to 8.2, full height
+     - port buffers and lane input registers, group A in the south half and group B in the north half
+   * - lane buffer field
+     - x 8.2 to 83.9
+     - 16 register files, the receivers' CRC and write registers, the lane read registers
+   * - schedule RAMs
+     - x 85.9 to 114.6, y 74.4 to 116.4
+     - the two schedule banks, facing each other across a 12 um channel
+   * - barrier
+     - x 97 to 124, y 115 to 145
+     - credits, flags, step index, release and the ``tx_arrive`` registers
+   * - crossbar
+     - x 103 to 127, y 31 to 114
+     - 16 slices, each with its slot register
+   * - east registers
+     - x 127 to 132, along the east pins
+     - ``east_data``, ``east_valid``, ``east_release`` and the done input registers
+   * - north logic
+     - x 62 to 109, y 137 to 170
+     - register port, latency queue, DMA requests
+
+Lane buffer field
+~~~~~~~~~~~~~~~~~
+
+The 16 lane buffers stand in four columns of four. Lane *l* of a group is in
+column *l* mod 4, counted from the west, and group A fills the two south rows.
+Every buffer is mirrored (MY), so its M4 pins face east into the channel that
+holds its lane's receiver and reader logic. The columns are about 18.9 um apart,
+which spreads them over 62% of the core width after the 6 um input strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, from the south
+     - Lanes
+     - y of the lower edge (um)
+   * - 0
+     - group A lanes 0 to 3
+     - 8.688
+   * - 1
+     - group A lanes 4 to 7
+     - 55.248
+   * - 2
+     - group B lanes 0 to 3 (lanes 8 to 11)
+     - 101.808
+   * - 3
+     - group B lanes 4 to 7 (lanes 12 to 15)
+     - 148.416
+
+The columns start at x = 10.075, 28.939, 47.947 and 66.811 um.
+
+A register file blocks M1 to M4, so only M5 to M7 pass over it, and of these only
+M6 runs east to west. The lane buses and each row's read and write logic therefore
+need channels on M2 to M4 between the rows. Rows must be at least 10 um apart,
+which gives each channel about 200 M4 tracks at the 0.048 um pitch. The rows are
+spread over the core height at a quarter of it, about 46.6 um, which leaves at
+least 12.96 um between them.
+
+Every memory has a 2 um halo on each side, in which no row is cut. The halo keeps
+cells, and the rail vias under the core straps, clear of the memory's edges, so
+that the router reaches the M4 pins from M3 and M5.
+
+Every lane buffer column is placed with its x origin at 0.139 um modulo 0.144 um.
+0.144 um is the least common multiple of the M3 pitch (0.036 um) and the M5 pitch
+(0.048 um), and only at this phase do the M3 and M5 tracks meet the mirrored
+buffer's M4 pins where the router can use them. Columns at other phases left about
+1,400 M4 spacing violations at their pin edges, which detailed routing did not
+remove. The macro script stops when a column lies off this phase.
+
+Schedule RAMs
+~~~~~~~~~~~~~
+
+The two schedule RAMs stand at mid-height just east of the field, bank 0 mirrored
+(MY) and bank 1 unmirrored (R0), so their pins face each other across a 12 um
+channel. The barrier registers lie just north of that channel, between the slot
+registers and the east done registers, so the mask read from either bank meets the
+flags within a short distance.
+
+Pins
+~~~~
+
+Each interface has its pins on the edge that faces its partner, and each clock
+port stands in the middle of its group's pins, so that the tree starts at the
+centre of the registers it serves. Pins are spread evenly over each edge, from 4
+um inside one corner to 4 um inside the other. No pin is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - west
+     - M4
+     - 1,044
+     - From the south: group A lanes 0 to 3, ``clk_rxa``, ``rst_rxa_n``, lanes 4 to 7, then group B in the same pattern in the north half. Each lane has its 64 word bits and then its valid.
+   * - east
+     - M4
+     - 1,059
+     - From the south: slots 0 to 7, ``clk_core``, ``rst_core_n``, ``east_release``, slots 8 to 15. Each slot has its 64 data bits, its valid and its done input.
+   * - north
+     - M5
+     - 121
+     - From the west: ``scan_in`` and ``scan_out`` 0 to 7, ``scan_en``, ``scan_mode``, the register port and DMA pins with ``clk_cfg`` and ``rst_cfg_n`` in their middle, ``tx_arrive``, ``tx_parity``, ``scan_in`` and ``scan_out`` 8 to 15.
+   * - south
+     - none
+     - 0
+     -
+
+The supply pins are on M9 (see Power grid).
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7. M1 is used only inside the cells, and M8 and M9
+carry only the power grid. Clock nets are given M5 to M7, and the upper half of
+each tree's levels takes a non-default rule. In the ``phys1`` layout the trunk
+nets, from the root down to the last buffer level, have 98% of their 5.3 mm of
+wire on M5 to M7. The leaf nets, from the last buffers to the registers, have 86%
+of their 10.0 mm on M2 to M4, because the router reaches the register clock pins
+from below. All routed wiring, clock nets included, is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire (um)
+   * - M1
+     - 0
+   * - M2
+     - 62,927
+   * - M3
+     - 107,934
+   * - M4
+     - 95,511
+   * - M5
+     - 91,582
+   * - M6
+     - 85,888
+   * - M7
+     - 43,489
+   * - M8, M9
+     - 0
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along every row and straps on M5 to M9 in
+alternating directions. Every layer is joined to the next one up, and M2 is joined
+to M5 through stacked vias. The V6 and V8 arrays use cut pitches of 0.078 um and
+0.114 um, because the default arrays break the spacing rules of those cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+   * - M1, M2 rails
+     - horizontal
+     - 0.018
+     -
+     - 0.27 (every row)
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 21.6
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 21.6
+   * - M5 over each memory
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.16
+
+Each memory has a grid of its own, M5 straps across its M4 supply pins that join
+the core grid at M6. Its halo is 1 um, half the row halo, so that the core straps
+still reach the rails beside each memory. The block's supply pins are the M9
+straps, six of VDD and seven of VSS, running the full core height. The chip's grid
+lands on them.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The limit is 2% of 0.63 V, 12.6 mV on each of VDD and VSS, at the SS corner.
+``link_sync`` is the only hardened level, so the whole limit is its own. The
+budget assumes that the block is fed at its M9 pins and that the chip's grid lands
+on every M9 strap at intervals of at most 43 um along it. The memories draw 1.2 mW
+per lane buffer and 0.5 mW per schedule RAM, 20.2 mW or 32 mA in all, and the
+standard cells are taken at about 38 mA, about 70 mA per rail in total.
+
+Spread over the core, 70 mA is 2.85 uA/um2. Each strap segment is fed at both ends
+by the layer above, so its largest drop is *i r L*\ :sup:`2` / 8, where *i* is the
+current per um of strap, *r* its resistance per um and *L* the pitch of the layer
+that feeds it. Layer resistances are the kit's values at minimum width, scaled to
+the strap width, with M8 and M9 taken as M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Fed every (um)
+     - Drop (mV)
+   * - M1 and M2 rails
+     - 5.4
+     - 0.08
+   * - vias from M2 to M5
+     -
+     - 0.19
+   * - M5
+     - 5.4
+     - 0.22
+   * - M6
+     - 10.8
+     - 0.30
+   * - M7
+     - 21.6
+     - 1.32
+   * - M8
+     - 21.6
+     - 0.90
+   * - M9
+     - 43
+     - 3.6
+   * - sum
+     -
+     - 6.6
+
+Beside a lane buffer the current density is 2.4 times the average, which raises
+the M5 to M7 share from 1.8 mV to about 4.4 mV and the sum to about 9.2 mV. The
+pitches above therefore leave about 3 mV of the 12.6 mV in hand. These are
+estimates from the planned current. The drop measured by the sign-off power and IR
+checks with the workload's activity is given in the README. Those checks had not
+run on the ``phys1`` layout, because the bench did not build in that run.
+
+Clock trees and scheduled skew
+------------------------------
+
+Trees
+~~~~~
+
+Each clock has its own tree. The clock ports drive an LVT root buffer (BUFx24),
+and the tree is built of LVT buffers (BUFx8, BUFx12f and BUFx16f). Every clock
+gate is an LVT ICGx2, and the clock tree stage replaces any gate of another size
+or threshold voltage. Each gate serves one region of registers, so the gate stage
+appears once on any path. The 48 gates are all on ``clk_core``, one for each
+lane's read registers, each slot register and each FIFO entry. Clock trunks run on
+M5 to M7 (see Routing layers). The tree builder is bounded to 60 ps of skew, below the 80 ps target, so
+that it does not trade skew for slack.
+
+The figures below are late arrivals at SS with the 5% derate, from
+``scripts/clock_check.py`` on the ``phys1`` layout and its extracted parasitics.
+Skew is taken between the registers of a clock, midway between early and late
+arrival, and the memory clock pins are left out of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Memory clock pins
+     - Insertion (ps)
+     - Mean at registers (ps)
+     - Skew outside groups (ps)
+   * - ``clk_core``
+     - 5,382
+     - 18
+     - 248.3
+     - 209.6
+     - 29.0
+   * - ``clk_rxa``
+     - 1,452
+     - 8
+     - 151.3
+     - 129.8
+     - 15.5
+   * - ``clk_rxb``
+     - 1,452
+     - 8
+     - 139.0
+     - 119.4
+     - 16.5
+   * - ``clk_cfg``
+     - 127
+     - 0
+     - 87.4
+     - 79.9
+     - 2.3
+
+Every clock stays under the 350 ps insertion limit and the 80 ps skew limit.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion budget at SS is split over the stages of the deepest path. An RVT
+tree on this die would take about 380 ps by itself, so the tree is LVT and the
+gate stage is an ICGx2. The measured column is the latest ``clk_core`` register,
+which sits behind a lane read gate, together with the deepest trunk to a register
+without a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Budget (ps)
+     - Measured (ps)
+   * - port buffer
+     - port wire and root BUFx24
+     - 60
+     - 56.4
+   * - trunk
+     - BUFx16f and BUFx12f levels, and the buffer after a gate
+     - 150
+     - 95.7 behind the gate, 128.9 without one
+   * - gate stage
+     - ICGx2
+     - 50
+     - 36.2
+   * - leaves
+     - last BUFx8 level and its wire
+     - 70
+     - 60.0
+   * - total
+     -
+     - 330
+     - 248.3
+
+Scheduled groups
+~~~~~~~~~~~~~~~~
+
+Three groups of memory clock pins run ahead of the registers of their clock. An
+offset is the mean arrival at the clock's registers less the arrival at the memory
+pin, so a positive offset is early, and each must lie from 0 to 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Offset at SS (ps)
+     - Reason
+     - Buys
+     - Spends
+   * - ``lane_read``
+     - 16 ``rclk``
+     - 54 to 88
+     - The read address and enable need 50 ps of hold at the RAM.
+     - hold on the read address, setup from RAM data to the lane read register
+     - setup of the read address subtract
+   * - ``lane_write``
+     - 16 ``wclk``
+     - 16 to 37
+     - The write address and data need 50 ps of hold at the RAM.
+     - hold on the write address and data
+     - setup of the write data
+   * - ``schedule``
+     - 2 ``clk``
+     - 94 to 113
+     - The barrier cycle B starts with the schedule RAM access.
+     - setup of the barrier cycle
+     - setup into the schedule RAM, from ``step_index`` and the write data
+
+Every offset is early. The memory clock pins are taken off their nets before the
+tree is built, so the tree is balanced over the registers alone. Each pin then
+gets a buffer of its own, whose input taps the branch that arrives closest to the
+mean register arrival less the offset, within 150 um of the pin. A memory clock
+pin loads its net like about fifty register pins, which is why each has its own
+buffer. Because every tap is higher in the tree than the registers' leaves, no
+offset adds insertion delay. A late group would add up to 150 ps of insertion
+delay on top of the tree, past the 350 ps limit, and none is used.
+
+Each offset starts at 60 ps, the hold that the RAM inputs need, and then moves up
+to 140 ps to balance setup between the paths into the memory and out of it.
+``lane_read`` aims at 60 ps, because the subtract has the least setup, and
+``schedule`` aims at 136 ps. The taps reach these aims within the spread that the
+table shows. The receive trees have only three levels, so the earliest branch
+within reach of the field gives ``lane_write`` only 16 to 37 ps, and hold repair
+covers the rest. The slack on each side of every group, and the offset of every
+sink, are in ``doc/offsets.rst``, which a script writes from the routed layout.
+Those slacks rest on the typical-only memory views and are estimates.
+
+``link_sync`` is hardened as one level, so timing across a hierarchy of hardened
+levels does not apply to it.
+
+Timing budgets
+--------------
+
+Conditions
+~~~~~~~~~~
+
+Setup targets apply at SS (0.63 V, 100 C) and hold targets at SS and FF. Sign-off
+times setup and hold at SS, TT and FF, each corner alone with its extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - setup uncertainty, 1.0 GHz clocks
+     - 30 ps (3% of the period)
+   * - setup uncertainty, ``clk_cfg``
+     - 300 ps (3% of the period)
+   * - hold uncertainty, every clock
+     - 8 ps
+   * - on-chip variation, cells and nets
+     - late x1.05, early x0.95
+   * - memories, cell delay
+     - late x1.10, early x0.90 (typical view only)
+   * - input drivers and output loads
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+Barrier cycle
+~~~~~~~~~~~~~
+
+Cycle B of the step loop starts at the schedule RAM clock and ends at the flag,
+credit and step index registers. The budget column is the one set for the design,
+and the measured column is the worst path at SS in the ``phys1`` layout, from bank
+0 to a flag register. It is an estimate, because it rests on the typical memory
+view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget (ps)
+     - Measured (ps)
+   * - RAM access, 218 ps derated by 10%
+     - 240
+     - 239.8
+   * - reduce, release and next-step logic
+     - 150
+     - 493.2
+   * - wire
+     - 200
+     - 37.7
+   * - library setup
+     - 40
+     - 38.6
+   * - setup uncertainty
+     - 30
+     - 30.0
+   * - total
+     - 660
+     - 839.3
+   * - time available, the 1,000 ps period and the early RAM clock
+     - 1,000
+     - 1,073.9
+   * - slack
+     - 340
+     - 234.5
+
+The logic takes more than planned, because the release fans out to every credit
+and flag through three inverter stages. The cycle still closes on the budget's
+spare time and on the schedule group, whose RAM clock leads the capturing
+register's clock by 73.9 ps after common-path pessimism is removed.
+
+Read cycle
+~~~~~~~~~~
+
+The read pipeline has two cycles around the lane buffer. The cycle that ends at R0
+computes ``local_time[6:0] - delay`` and captures it in the RAM. The cycle that
+ends at R1 holds the RAM access. The ``lane_read`` offset moves time from the
+first to the second. Both rows are estimates at SS in the ``phys1`` layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Slack at SS (ps)
+   * - address, to R0
+     - ``time_base.local_time`` through the subtract to ``raddr_in`` of a lane buffer
+     - 123.0
+   * - data, to R1
+     - ``rclk`` through the 240 ps access to the lane read register
+     - 671.1
+
+Ports
+~~~~~
+
+Every port has a register beside its pins. Port budgets are taken from the clock
+edge at the mean arrival of that clock's registers, and the minimum delay on every
+port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside the block
+   * - west lanes
+     - ``rxa_word``, ``rxa_valid``
+     - ``clk_rxa``
+     - input 400 ps
+   * - west lanes
+     - ``rxb_word``, ``rxb_valid``
+     - ``clk_rxb``
+     - input 400 ps
+   * - east array
+     - ``east_data``, ``east_valid``, ``east_release``
+     - ``clk_core``
+     - output 550 ps
+   * - east array
+     - ``east_done``
+     - ``clk_core``
+     - input 500 ps
+   * - transmit block
+     - ``tx_arrive``, ``tx_parity``
+     - ``clk_core``
+     - output 450 ps
+   * - register port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``dma_clr``
+     - ``clk_cfg``
+     - input 4 ns
+   * - register port
+     - ``cfg_ack``, ``cfg_rdata``, ``dma_breq``, ``dma_sreq``, ``dma_lsreq``
+     - ``clk_cfg``
+     - output 4 ns
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - the clock of the chain
+     - 40% of its period
+
+Every port path met in sign-off run ``phys1``. The worst were an output setup
+slack of 158 ps at SS on ``east_data`` and an input hold slack of 5.2 ps at FF on
+``rxa_word``. The port registers of each clock lie within 16.4 ps of the mean
+arrival.
+
+Hold buffers
+~~~~~~~~~~~~
+
+About 1,300 memory input pins need 50 ps of hold at every corner. Without the
+early groups they were estimated to need about 4,000 hold buffers, 5% of the
+standard-cell area. With them the ``phys1`` layout has 2,935 hold buffers of 244.2
+um2, 3.47% of the 7,044.5 um2 of standard cells, against the limit of 10%. About
+1,100 of them lie within 15 um of the west edge, on the lane input paths, whose
+minimum input delay is 0.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Timing is closed with LVT and RVT cells. SLVT cells may be used only on named
+paths that LVT and RVT cannot close. The flow loads no SLVT library, and the
+``phys1`` layout has no SLVT cell, against the limit of 25% of cells. It has 6,621
+LVT cells (14.1%) and 40,205 RVT cells.

@@ -1,6 +1,8 @@
 # synthesis, floorplan and placement; each stage reruns when the content of its inputs changes
 
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
+endif
 
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json

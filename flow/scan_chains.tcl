@@ -101,13 +101,18 @@ proc output_net {inst} {
   return $net
 }
 
+# chain list for the shift simulation, scan-in first
+set chain_list [open $flow_dir/scan_chains.txt w]
+
 # stitch, and drop the constant that held the scan output low
 foreach chain $chains port $ports {
   lassign $chain clock x order
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  puts $chain_list "chain ${clock}_$port scan_in\[$port\] scan_out\[$port\]"
   foreach flop $order {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
+    puts $chain_list [$flop getName]
   }
   set out [$block findBTerm "scan_out\[$port\]"]
   set old [$out getNet]
@@ -132,5 +137,7 @@ foreach chain $chains port $ports {
   puts [format "scan chain %2d  %-8s %5d flops, from %s to %s" $port $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+
+close $chain_list
 
 write_db $flow_dir/scan_chains.odb

@@ -27,7 +27,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/link_sync.toml --only lock,design,bench,mutants --out build/ci/function -j 8 \
+  signoff run signoff/link_sync.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 8 \
     > build/ci/function.log 2>&1
   tail -n 25 build/ci/function.log
   verdict build/ci/function.log
