@@ -20,3 +20,10 @@ EQUIV_RUN = $(EQUIV) --config
 ifeq ($(filter tools/equiv.mk,$(MAKEFILE_LIST)),)
 include tools/equiv.mk
 endif
+
+# the installed tools this include names
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(LAYOUT) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
