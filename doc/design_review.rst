@@ -23,7 +23,7 @@ Findings on the plan
      - One step parity bit cannot tell step n from n+2. A chip left out of the masks at two steps can send a stale arrive that releases a later step, or lead by two steps and hang the barrier. A late done pulse counts for the next step.
      - serious
      - Arrival credit per slot and cluster, counting up on arrivals and down on every release. The flag is set while the credit is above zero, and the parity is checked against the credit.
-     - Barrier message model; bench run ``test=barrier_credit``
+     - Barrier message model; bench run ``test=barrier``
    * - R2
      - Burst requests while a burst remains leave 16 results at burst 4 with no last request, and burst 1 never ends a transfer.
      - serious
@@ -33,32 +33,32 @@ Findings on the plan
      - With the wrong sign of the synchronizer offset, a short delay reads a word one lap old and a 7-bit window check passes it.
      - serious
      - A word waits ``delay - S``. The legal delay range is 12 to 116, derived in the specification, and the window check compares 24-bit times.
-     - Bench run ``test=delay_sweep``
+     - Bench run ``test=sweep``
    * - R4
      - Reloading ``rx_time`` can move S by one, so a trained group shifts one slot with nothing flagged.
      - serious
      - Every reload voids the group's delays, numbered loads, a 128-cycle settle time, a never-reset time synchronizer, and loads only when two successive samples differ by one.
-     - Bench run ``test=rx_reset``
+     - Bench run ``test=realign``
    * - R5
      - After a receive reset alone the buffer still holds old words with valid, arrive and good CRC.
      - serious
      - No word older than the last load leaves as valid. Lanes out of window are forced invalid.
-     - Bench run ``test=rx_reset``; four-state run ``xcheck``
+     - Bench run ``test=realign``; four-state run ``xcheck``
    * - R6
      - Clock-gated registers miss their synchronous reset, and a disabled lane's last arrive word is recaptured every step.
      - serious
      - Gate enables ORed with the reset. Valid, arrive and parity flops are not gated and are forced low when disabled.
-     - Bench run ``test=lane_disable``; four-state run ``xcheck``
+     - Bench run ``test=barrier``; four-state run ``xcheck``
    * - R7
      - A reset of one side of the latency FIFO alone shows more entries than it holds or raises a burst from a torn pointer.
      - serious
      - Each raw reset resets both sides of every crossing. ``cfg_ack`` and the DMA requests stay low until both sides are out of reset.
-     - Bench runs ``test=core_reset`` and ``test=cfg_reset``
+     - Bench run ``test=resets``
    * - R8
      - No way to start the first schedule after reset.
      - moderate
      - Idle after reset and halt. Start makes the loaded bank active at step 0.
-     - Bench run ``test=schedule``
+     - Bench run ``test=barrier``
    * - R9
      - Clock insertion over 350 ps with an RVT tree, a weak gate stage and a late group.
      - serious
@@ -96,7 +96,7 @@ Lesser findings
      - A lost arrive word has no stated recovery.
      - moderate
      - ``WAIT_FLAGS`` names the missing flags and ``FORCE_ARRIVE`` supplies them.
-     - Bench run ``test=barrier_credit``
+     - Bench run ``test=barrier``
    * - L4
      - Only M5 to M7 pass over a register file.
      - minor
@@ -124,7 +124,7 @@ Cases from the second reading
      - Credits have no defined value at start. Keeping them releases step 0 early, and clearing them at start discards an arrival that came before the start.
      - serious
      - Clear credits is a command accepted only in idle. Start clears nothing.
-     - Barrier message model; bench run ``test=schedule``
+     - Barrier message model; bench run ``test=barrier``
    * - S2
      - An armed swap takes effect in different repetitions on different chips.
      - serious
@@ -134,12 +134,12 @@ Cases from the second reading
      - An asynchronously asserted reset clears the two flops of a toggle handshake at different edges, which looks like a new result.
      - serious
      - Two plain flops after each reset synchronizer. Every synchronous reset and clock-gate enable comes from the second, so assertion is synchronous and timed.
-     - ``rtl/reset_sync.sv``; bench run ``test=rx_reset``
+     - ``rtl/reset_sync.sv``; bench run ``test=resets``
    * - S4
      - A delay measured before a reload validates a lane in the wrong slot.
      - serious
      - Load numbers in every result. A delay write under an old number is refused.
-     - Bench run ``test=rx_reset``
+     - Bench run ``test=errors``
    * - S5
      - Halting one chip stops its neighbours from completing their halt.
      - serious

@@ -340,7 +340,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``ERROR_COUNT``
      - RO, write clears
      - 0
-     - [15:0] words read with a CRC error, [31:16] reads out of window. Both saturate.
+     - [15:0] words read with a CRC error, [31:16] reads out of window. Both count only reads of an aligned lane, a CRC error only when the read is in window, and both saturate.
    * - ``0x030`` + lane
      - ``TARGET``
      - RW

@@ -237,6 +237,7 @@ module link_sync_tb;
   int          stream_first = 0;
   int          stream_last = 0;
   int          vector_index [LANES] = '{default: '0};
+  int          single_train_edge [LANES] = '{default: -1};
   logic [63:0] crc_vectors [0:63];
   int          vector_count = 0;
 
@@ -247,6 +248,7 @@ module link_sync_tb;
   task automatic send_lane(int lane);
     logic [23:0] now = sender_time[lane];
     logic [55:0] data = {data_hash(lane, now), lane[3:0], now};
+    logic [27:0] filler = data_hash(lane + LANES, now);
     logic [63:0] word;
     bit strobe = 1'b1;
     bit arrive = 1'b0;
@@ -276,7 +278,13 @@ module link_sync_tb;
         end
         word = make_word(data, 1'b1, arrive, parity);
       end
-      SEND_TRAIN: word = make_word(data, 1'b0, 1'b1, 1'b0);
+      SEND_TRAIN: begin
+        // idle words between training words carry no time, so a latency not taken from a training word shows
+        if (now[1:0] == 2'b00)
+          word = make_word(data, 1'b0, 1'b1, 1'b0);
+        else
+          word = make_word({data[55:24], filler[23:0]}, 1'b0, 1'b0, 1'b0);
+      end
       SEND_BAD_TRAIN: begin
         word = make_word(data, 1'b0, 1'b1, 1'b0);
         bad = 1'b1;
@@ -291,6 +299,11 @@ module link_sync_tb;
         vector_index[lane]++;
       end
     endcase
+    // one training word at a chosen receive edge
+    if (rx_edges[group_of(lane)] == single_train_edge[lane]) begin
+      word = make_word(data, 1'b0, 1'b1, 1'b0);
+      strobe = 1'b1;
+    end
     if (corrupt_count[lane] > 0) begin
       corrupt_count[lane]--;
       bad = 1'b1;
@@ -340,6 +353,13 @@ module link_sync_tb;
   logic [23:0] offset_guess = '0;
   bit          counting = 0;
   longint      valid_words = 0;
+  int          first_valid [LANES] = '{default: '0};
+
+  // data bits and bit 59 of a slot fed by a disabled lane
+  bit          slot_keep [LANES] = '{default: '0};
+  int          slot_keep_from [LANES] = '{default: '0};
+  bit          slot_keep_taken [LANES] = '{default: '0};
+  logic [56:0] slot_kept [LANES] = '{default: '0};
 
   function automatic int exit_cycle(int lane, logic [23:0] sender);
     logic [23:0] value = sender + 24'(eff_target[lane]) + 24'd4 - time_offset;
@@ -405,6 +425,16 @@ module link_sync_tb;
       fail($sformatf("slot %0d: bits 63:60 are %h", slot, word[63:60]));
     if (counting && word[56] === 1'b1)
       valid_words++;
+    if (slot_keep[slot] && at >= slot_keep_from[slot]) begin
+      if (!slot_keep_taken[slot]) begin
+        slot_kept[slot] = {word[59], word[55:0]};
+        slot_keep_taken[slot] = 1'b1;
+      end else if ({word[59], word[55:0]} !== slot_kept[slot]) begin
+        fail($sformatf("slot %0d: fed by disabled lane %0d, bits 59 and 55:0 changed from %h to %h",
+                       slot, lane, slot_kept[slot], {word[59], word[55:0]}));
+        slot_kept[slot] = {word[59], word[55:0]};
+      end
+    end
 
     // crossbar change in progress
     if (slot_change_until[slot] > at && !slot_new_seen[slot]) begin
@@ -443,8 +473,10 @@ module link_sync_tb;
                          slot, lane, word, 24'(at) + time_offset - 24'(eff_target[lane]) - 24'd4));
         else if (verdict == 0)
           fail($sformatf("slot %0d: lane %0d invalid word %h carries arrive or parity", slot, lane, word));
-        else if (state == LANE_MAYBE && word[56] === 1'b1)
+        else if (state == LANE_MAYBE && word[56] === 1'b1) begin
           lane_state[lane] = LANE_FIRM;
+          first_valid[lane] = at;
+        end
       end
     endcase
   endtask
@@ -452,6 +484,14 @@ module link_sync_tb;
   task automatic lane_off(int lane, int grace = GRACE);
     lane_state[lane] = LANE_OFF;
     lane_loose_until[lane] = cycle + grace;
+  endtask
+
+  // a slot that was reset keeps a zero word
+  task automatic keep_slot(int slot, int from, bit zero);
+    slot_keep[slot] = 1'b1;
+    slot_keep_from[slot] = from;
+    slot_keep_taken[slot] = zero;
+    slot_kept[slot] = '0;
   endtask
 
   // barrier outputs
@@ -497,8 +537,9 @@ module link_sync_tb;
       end else if (tx_arrive !== 1'b0) begin
         fail("tx_arrive unknown");
       end
-      if (scan_out !== 16'h0000)
-        fail($sformatf("scan_out is %h in functional use", scan_out));
+      // a stitched netlist shows its chain ends here, so only an unknown value is a fault
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out is %b in functional use", scan_out));
     end
   end
 
@@ -906,16 +947,23 @@ module link_sync_tb;
   endtask
 
   task automatic write_enable(logic [15:0] mask);
+    logic [15:0] stopping = lane_enable & ~mask;
     for (int lane = 0; lane < LANES; lane++) begin
       if (!mask[lane] && lane_enable[lane])
         lane_off(lane, 1000);
       if (mask[lane] && !lane_enable[lane] && delay_ok[lane])
         lane_state[lane] = LANE_MAYBE;
     end
+    for (int slot = 0; slot < LANES; slot++)
+      if (mask[slot_lane[slot]] || stopping[slot_lane[slot]])
+        slot_keep[slot] = 1'b0;
     reg_write(REG_LANE_ENABLE, {16'h0, mask});
     for (int lane = 0; lane < LANES; lane++)
       if (!mask[lane])
         lane_off(lane);
+    for (int slot = 0; slot < LANES; slot++)
+      if (stopping[slot_lane[slot]])
+        keep_slot(slot, cycle + GRACE, 1'b0);
     lane_enable = mask;
   endtask
 
@@ -932,12 +980,18 @@ module link_sync_tb;
   endtask
 
   task automatic write_select(int slot, int lane);
+    // a slot moved between two disabled lanes keeps its word
+    bit keep_on = !lane_enable[lane] && !lane_enable[slot_lane[slot]];
     slot_old_lane[slot] = slot_lane[slot];
     slot_lane[slot] = 4'(lane);
     slot_new_seen[slot] = slot_old_lane[slot] == slot_lane[slot];
     slot_change_until[slot] = cycle + 200;
+    if (!keep_on)
+      slot_keep[slot] = 1'b0;
     reg_write(REG_XBAR_SELECT + 12'(slot), {28'h0, 4'(lane)});
     slot_change_until[slot] = cycle + GRACE;
+    if (!keep_on && !lane_enable[lane])
+      keep_slot(slot, cycle + GRACE, 1'b0);
   endtask
 
   task automatic reload_group(int group);
@@ -974,13 +1028,19 @@ module link_sync_tb;
         fail($sformatf("result of lane %0d differs from the model's table for %0d", lane, difference));
     if (word[31:24] !== load_number[group])
       note($sformatf("result of lane %0d carries load number %0d, current %0d", lane, word[31:24], load_number[group]));
-    if (measured < 255 && word[31:24] === load_number[group]) begin
+    if (word[31:24] === load_number[group]) begin
       // lanes of one group measured under one load share rx_time
-      int sum = measured + int'(sender_time[lane] - 24'(rx_edges[group]));
-      if (group_sum_valid[group] && sum != group_sum[group])
-        fail($sformatf("lane %0d latency %0d is inconsistent with the rest of group %0d", lane, measured, group));
-      group_sum[group] = sum;
-      group_sum_valid[group] = 1'b1;
+      int offset = int'(sender_time[lane] - 24'(rx_edges[group]));
+      if (group_sum_valid[group]) begin
+        int expected = group_sum[group] - offset;
+        if (expected < 0 || expected > 255)
+          expected = 255;
+        if (measured != expected)
+          fail($sformatf("lane %0d latency %0d, the rest of group %0d gives %0d", lane, measured, group, expected));
+      end else if (measured < 255) begin
+        group_sum[group] = measured + offset;
+        group_sum_valid[group] = 1'b1;
+      end
     end
     latency[lane] = measured;
     result[lane] = word;
@@ -1129,6 +1189,7 @@ module link_sync_tb;
       slot_lane[lane] = 4'(lane);
       slot_old_lane[lane] = 4'(lane);
       slot_change_until[lane] = 0;
+      keep_slot(lane, 0, 1'b1);
       target[lane] = 8'h0;
       eff_target[lane] = 8'h0;
       delay_ok[lane] = 1'b0;
@@ -1184,6 +1245,8 @@ module link_sync_tb;
     if (which == "core") begin
       core_down = 1'b1;
       core_down_since = cycle;
+      for (int slot = 0; slot < LANES; slot++)
+        keep_slot(slot, cycle + GRACE, 1'b1);
     end
   endtask
 
@@ -1358,6 +1421,8 @@ module link_sync_tb;
       write_select(slot, (slot * 7 + 2) % LANES);
     bring_up(16'hFFFF);
     run_scenarios("tests/cases/barrier_release.hex");
+    parity_errors();
+    credit_bounds();
 
     // every mask met
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
@@ -1432,6 +1497,42 @@ module link_sync_tb;
     reg_expect(REG_WAIT_FLAGS, 32'h0008_0000, 32'hFFFF_FFFF, "after the double arrival");
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
 
+    // the same in the cycle of a release, which cluster 0 completes, counts one
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (10) core_step();
+    first = release_count;
+    fork
+      reg_write(REG_FORCE_ARRIVE, 32'hFFFE_0000);
+      begin
+        @(request_raised);
+        drive = request_cycle + landing - 2;
+        while (cycle < drive - 1)
+          core_step();
+        east_done <= 16'h0001;
+        core_step();
+        east_done <= 16'hFFFE;
+        core_step();
+        east_done <= 16'h0000;
+      end
+    join
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases for one done pulse of cluster 0", release_count - first));
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_SCHEDULE + 0, 32'hFFFE_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    first = release_count;
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (40) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases on clusters 1 to 15 after a double arrival in a release, expected 1",
+                     release_count - first));
+    reg_expect(REG_WAIT_FLAGS, 32'hFFFE_0000, 32'hFFFF_FFFF, "after a double arrival in a release");
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+
     // release latency from the done input register
     reg_write(REG_BARRIER_CMD, CMD_CLEAR);
     reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
@@ -1485,6 +1586,75 @@ module link_sync_tb;
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
 
     test_disabled_arrive();
+  endtask
+
+  task automatic send_arrives(logic [15:0] slots, bit parity);
+    int leave = 0;
+    for (int slot = 0; slot < LANES; slot++)
+      if (slots[slot]) begin
+        int lane = slot_lane[slot];
+        if (lane_state[lane] != LANE_FIRM)
+          fail($sformatf("arrive on slot %0d, whose lane %0d is not aligned", slot, lane));
+        arrive_sent[lane] = 1'b0;
+        arrive_pending_parity[lane] = parity;
+        arrive_pending_bad[lane] = 1'b0;
+        arrive_pending[lane] = 1'b1;
+      end
+    for (int slot = 0; slot < LANES; slot++)
+      if (slots[slot]) begin
+        int lane = slot_lane[slot];
+        while (!arrive_sent[lane])
+          core_step();
+        if (exit_cycle(lane, arrive_sent_time[lane]) > leave)
+          leave = exit_cycle(lane, arrive_sent_time[lane]);
+      end
+    while (cycle <= leave + 1)
+      core_step();
+  endtask
+
+  task automatic parity_errors();
+    // after clear credits every slot expects parity 0
+    logic [15:0] left = 16'hFFFF;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_BARRIER_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_BARRIER_ERRORS, 32'h0, 32'hFFFF_FFFF, "cleared");
+    send_arrives(16'hFFFF, 1'b1);
+    reg_expect(REG_BARRIER_ERRORS, 32'h0000_FFFF, 32'hFFFF_FFFF, "after arrive words of the wrong parity");
+
+    // each write of one clears that bit alone
+    for (int slot = 0; slot < LANES; slot++) begin
+      left[(slot * 5 + 3) % LANES] = 1'b0;
+      reg_write(REG_BARRIER_ERRORS, 32'(1) << ((slot * 5 + 3) % LANES));
+      reg_expect(REG_BARRIER_ERRORS, {16'h0, left}, 32'hFFFF_FFFF, "clearing parity bits one at a time");
+    end
+  endtask
+
+  task automatic credit_bounds();
+    // every credit driven past +7 holds there and sets its overflow bit
+    int first;
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_CREDIT_OVERFLOW, 32'hFFFF_FFFF);
+    repeat (7) begin
+      reg_write(REG_FORCE_ARRIVE, 32'h0000_FFFF);
+      pulse_done(16'hFFFF);
+    end
+    reg_expect(REG_CREDIT_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "with every credit at +7");
+    reg_write(REG_FORCE_ARRIVE, 32'h0000_FFFF);
+    pulse_done(16'hFFFF);
+    repeat (4) core_step();
+    reg_expect(REG_CREDIT_OVERFLOW, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "after one arrival past +7");
+    reg_write(REG_CREDIT_OVERFLOW, 32'hFFFF_FFFF);
+    reg_write(REG_SCHEDULE + 0, 32'hFFFF_FFFF);
+    reg_write(REG_SCHED_LENGTH, 0);
+    first = release_count;
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (60) core_step();
+    if (release_count - first != 7)
+      fail($sformatf("%0d releases on credits held at +7", release_count - first));
+    reg_expect(REG_WAIT_FLAGS, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "after seven releases from +7");
+    reg_expect(REG_CREDIT_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "after seven releases from +7");
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
   endtask
 
   task automatic test_disabled_arrive();
@@ -1703,6 +1873,72 @@ module link_sync_tb;
       check_result(word);
     end
     reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "drained");
+
+    long_transfers();
+    waiting_results();
+  endtask
+
+  task automatic long_transfers();
+    // more words left than a burst and fewer entries than a burst raise nothing
+    logic [31:0] word;
+    dma_serve = 1'b0;
+    send_mode[0] = SEND_TRAIN;
+    send_mode[1] = SEND_TRAIN;
+    expect_results(16'h0003);
+    reg_write(REG_TRAIN, 32'h0000_0003);
+    repeat (300) core_step();
+    send_mode[0] = SEND_DATA;
+    send_mode[1] = SEND_DATA;
+    reg_expect(REG_FIFO_STATUS, 32'd2, 32'h0000_011F, "with two results");
+    for (int length = 2049; length <= 2052; length++) begin
+      reg_write(REG_DMA_CTRL, {4'h0, 12'(length), 14'h0, 2'd1});
+      repeat (10) cfg_step();
+      if (dma_breq !== 1'b0 || dma_sreq !== 1'b0 || dma_lsreq !== 1'b0)
+        fail($sformatf("DMA request for %0d words at burst 4 with two entries", length));
+      reg_expect(REG_DMA_CTRL, {1'b1, 3'h0, 12'(length), 14'h0, 2'd1}, 32'h8FFF_0003, "long transfer");
+    end
+    reg_write(REG_DMA_CTRL, 32'h0);
+    repeat (10) cfg_step();
+    reg_expect(REG_DMA_CTRL, 32'h0, 32'h8FFF_0003, "stopped");
+    for (int i = 0; i < 2; i++) begin
+      reg_read(REG_FIFO_DATA, word);
+      check_result(word);
+    end
+    check_results_done(16'h0003);
+  endtask
+
+  task automatic waiting_results();
+    // results waiting in their lanes through a reload keep the load number of their measurement
+    logic [31:0] word;
+    logic [7:0] measured_under [2];
+    dma_serve = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      send_mode[lane] = SEND_TRAIN;
+    expect_results(16'hFFFF);
+    reg_write(REG_TRAIN, 32'h0000_FFFF);
+    repeat (400) core_step();
+    reg_expect(REG_FIFO_STATUS, 32'd16, 32'h0000_001F, "with 16 results");
+    expect_results(16'hFFFF);
+    reg_write(REG_TRAIN, 32'h0000_FFFF);
+    repeat (400) core_step();
+    for (int lane = 0; lane < LANES; lane++)
+      send_mode[lane] = SEND_DATA;
+    reg_expect(REG_TRAIN, 32'h0000_FFFF, 32'h0000_FFFF, "with every lane's result waiting");
+    measured_under = load_number;
+    realign(2'b11);
+    repeat (300) core_step();
+    check_group_status();
+    for (int i = 0; i < 2 * LANES; i++) begin
+      reg_read(REG_FIFO_DATA, word);
+      if (word[31:24] !== measured_under[group_of(word[19:16])])
+        fail($sformatf("result %h of lane %0d measured under load %0d", word, word[19:16],
+                       measured_under[group_of(word[19:16])]));
+      check_result(word);
+    end
+    check_results_done(16'hFFFF);
+    reg_expect(REG_TRAIN, 32'h0, 32'h0000_FFFF, "after the waiting results were read");
+    write_delay(6, result[6]);
+    write_delay(13, result[13]);
   endtask
 
   // reloads and time
@@ -1804,9 +2040,13 @@ module link_sync_tb;
     reg_expect(REG_DMA_CTRL, 32'h0, 32'h8FFF_0003, "after writes to unused addresses");
 
     // read and write
+    for (int slot = 0; slot < LANES; slot++)
+      slot_keep[slot] = 1'b0;
     reg_write(REG_LANE_ENABLE, 32'hFFFF_A5C3);
     reg_expect(REG_LANE_ENABLE, 32'h0000_A5C3, 32'hFFFF_FFFF, "written");
     reg_write(REG_LANE_ENABLE, 32'h0);
+    for (int slot = 0; slot < LANES; slot++)
+      keep_slot(slot, cycle + GRACE, 1'b0);
     for (int lane = 0; lane < LANES; lane++) begin
       reg_write(REG_TARGET + 12'(lane), 32'hFFFF_FF00 | 32'(lane * 13 + 7));
       reg_write(REG_XBAR_SELECT + 12'(lane), 32'hFFFF_FFF0 | 32'((lane + 9) % 16));
@@ -1861,6 +2101,22 @@ module link_sync_tb;
     write_select(7, slot_lane[7] ^ 4'h8);
     repeat (300) core_step();
 
+    // slots moved between disabled lanes keep their words
+    begin
+      logic [3:0] lanes [LANES];
+      lanes = slot_lane;
+      write_enable(16'h0);
+      repeat (40) core_step();
+      for (int slot = 0; slot < LANES; slot++)
+        write_select(slot, lanes[(slot + 5) % LANES]);
+      repeat (40) core_step();
+      for (int slot = 0; slot < LANES; slot++)
+        write_select(slot, lanes[slot]);
+      repeat (20) core_step();
+      write_enable(16'hFFFF);
+      wait_aligned(16'hFFFF);
+    end
+
     // delay change while aligned
     begin
       int lane = slot_lane[10];
@@ -1877,6 +2133,10 @@ module link_sync_tb;
     reg_expect(REG_LANE_STATUS, 32'h0000_FF00, 32'h0000_FFFF, "after realigning group A");
     bring_up(16'h00FF);
 
+    // settle time after a reload, with the delay written at once
+    check_settle(0, 5);
+    check_settle(1, 12);
+
     // a time write reloads both groups
     write_time(24'hFF_FF00);
     repeat (300) core_step();
@@ -1885,18 +2145,72 @@ module link_sync_tb;
     bring_up(16'hFFFF);
   endtask
 
+  task automatic measure_port_delay(output int port_delay);
+    // a forced arrival that completes a waiting step is released four cycles after its write reaches the core
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    reg_write(REG_FORCE_ARRIVE, 32'h0001_0000);
+    repeat (20) core_step();
+    port_delay = release_last - 4 - request_cycle;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+  endtask
+
+  task automatic check_settle(int group, int lane);
+    int port_delay;
+    int reached;
+    int earliest;
+    measure_port_delay(port_delay);
+    realign(group == 0 ? 2'b01 : 2'b10);
+    reached = request_cycle + port_delay;
+    first_valid[lane] = 0;
+    write_delay(lane, {load_number[group], result[lane][23:0]});
+    while (lane_state[lane] != LANE_FIRM && cycle < reached + 600)
+      core_step();
+
+    // the reload leaves three cycles after the write, the load and its acknowledge cross two flops each,
+    // then come 128 cycles and the read pipeline
+    earliest = reached + 3 + 1 + 1 + 128 + 3;
+    if (lane_state[lane] != LANE_FIRM)
+      fail($sformatf("lane %0d not in its slot after a reload and a delay write", lane));
+    else if (first_valid[lane] < earliest)
+      fail($sformatf("lane %0d valid %0d cycles after the reload reached the core, settle time not kept",
+                     lane, first_valid[lane] - reached));
+    else if (verbose)
+      note($sformatf("lane %0d valid %0d cycles after the reload reached the core (port delay %0d)", lane,
+                     first_valid[lane] - reached, port_delay));
+    bring_up((group == 0 ? 16'h00FF : 16'hFF00) & ~(16'(1) << lane));
+  endtask
+
   task automatic test_errors();
     int stopped_at;
     logic [31:0] word;
     logic [31:0] saved;
     bring_up(16'hFFFF);
 
-    // crc errors on an aligned lane
-    corrupt_count[2] = 5;
+    // crc errors on every aligned lane, a different number on each
+    for (int lane = 0; lane < LANES; lane++)
+      corrupt_count[lane] = lane + 1;
     repeat (200) core_step();
-    reg_expect(REG_ERROR_COUNT + 12'd2, 32'd5, 32'hFFFF_FFFF, "after five crc errors");
-    reg_write(REG_ERROR_COUNT + 12'd2, 32'h0);
-    reg_expect(REG_ERROR_COUNT + 12'd2, 32'd0, 32'hFFFF_FFFF, "after clearing");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_expect(REG_ERROR_COUNT + 12'(lane), 32'(lane + 1), 32'hFFFF_FFFF, "after crc errors");
+      reg_expect(REG_TARGET + 12'(lane), 32'(target[lane]), 32'hFFFF_FFFF, "beside error counts");
+      reg_expect(REG_XBAR_SELECT + 12'(lane), 32'(slot_lane[lane]), 32'hFFFF_FFFF, "beside error counts");
+      reg_expect(REG_DELAY + 12'(lane), {load_number[group_of(lane)], 2'b00, 1'b1, 13'h0, result[lane][7:0]},
+                 32'hFFFF_FFFF, "beside error counts");
+    end
+
+    // a write clears the count of its own lane only
+    for (int lane = 0; lane < LANES; lane += 2)
+      reg_write(REG_ERROR_COUNT + 12'(lane), 32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(REG_ERROR_COUNT + 12'(lane), lane % 2 == 0 ? 32'h0 : 32'(lane + 1), 32'hFFFF_FFFF,
+                 "after clearing the even lanes");
+    for (int lane = 1; lane < LANES; lane += 2)
+      reg_write(REG_ERROR_COUNT + 12'(lane), 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(REG_ERROR_COUNT + 12'(lane), 32'h0, 32'hFFFF_FFFF, "after clearing");
 
     // the model's crc vectors pass through a lane
     for (int i = 0; i < vector_count; i++)
@@ -2035,6 +2349,64 @@ module link_sync_tb;
     reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_FFFF, "cleared");
     for (int lane = GROUP_LANES; lane < LANES; lane++)
       reg_expect(REG_ERROR_COUNT + 12'(lane), 32'h0, 32'hFFFF_FFFF, "cleared");
+
+    window_upper_bound();
+  endtask
+
+  task automatic slip_edges(int count, int slip);
+    repeat (count) begin
+      rx_slip[0] = slip;
+      rx_slip[1] = slip;
+      while (rx_slip[0] != 0 || rx_slip[1] != 0)
+        core_step();
+    end
+  endtask
+
+  task automatic window_upper_bound();
+    // with delay 116 the receive clocks gain 15 edges on the core, which moves d from 106..112 to 121..127
+    int ramp_start;
+    int ramp_end;
+    int return_start;
+    int return_end;
+    logic [31:0] word;
+    for (int lane = 0; lane < LANES; lane++)
+      write_delay(lane, {result[lane][31:8], 8'd116});
+    wait_aligned(16'hFFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_state[lane] = LANE_OFF;
+      lane_loose_until[lane] = cycle + 100000;
+    end
+
+    // two squeezed edges gain one edge and keep the phase
+    ramp_start = cycle;
+    slip_edges(30, -1);
+    ramp_end = cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_loose_until[lane] = cycle + GRACE;
+    repeat (200) core_step();
+    reg_expect(REG_LANE_STATUS, 32'h0000_FFFF, 32'hFFFF_FFFF, "with reads past the window");
+    reg_expect(REG_LANE_ERRORS, 32'h0000_FFFF, 32'hFFFF_FFFF, "with reads past the window");
+
+    // dropped edges take the write pointer back
+    for (int lane = 0; lane < LANES; lane++)
+      lane_state[lane] = LANE_MAYBE;
+    return_start = cycle;
+    slip_edges(15, 1);
+    return_end = cycle;
+    repeat (300) core_step();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_state[lane] != LANE_FIRM)
+        fail($sformatf("lane %0d not back in its slot after its reads returned to the window", lane));
+      reg_read(REG_ERROR_COUNT + 12'(lane), word);
+      if (int'(word[31:16]) < return_start - ramp_end || int'(word[31:16]) > return_end - ramp_start)
+        fail($sformatf("lane %0d counts %0d reads past the window, expected %0d to %0d", lane, word[31:16],
+                       return_start - ramp_end, return_end - ramp_start));
+      if (word[15:0] != 16'h0)
+        fail($sformatf("lane %0d counts %0d crc errors", lane, word[15:0]));
+      reg_write(REG_ERROR_COUNT + 12'(lane), 32'h0);
+    end
+    reg_write(REG_LANE_ERRORS, 32'h0000_FFFF);
+    reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_FFFF, "cleared after the window test");
   endtask
 
   task automatic run_schedule_c0();
@@ -2129,7 +2501,9 @@ module link_sync_tb;
     train(16'h0003);
     held_across_reset();
 
-    // core reset with results queued and a burst under way
+    // core reset with results queued, a burst under way and every slot holding a word of a disabled lane
+    write_enable(16'h0);
+    repeat (40) core_step();
     dma_words.delete();
     train_only(16'hFFFF);
     dma_stall_after = 2;
@@ -2396,6 +2770,66 @@ module link_sync_tb;
           end
       end
     end
+    load_boundary();
+  endtask
+
+  task automatic load_boundary();
+    // armed lanes get one training word each, one receive edge apart, around the load of a reload
+    int port_delay;
+    int reached = 0;
+    int first_sample;
+    int measured_early [2] = '{default: 0};
+    measure_port_delay(port_delay);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_mode[lane] = SEND_DATA;
+      lane_loose_until[lane] = cycle + 100000;
+    end
+    expect_results(16'hFFFF);
+    reg_write(REG_TRAIN, 32'h0000_FFFF);
+    repeat (100) core_step();
+    reg_expect(REG_TRAIN, 32'h0000_FFFF, 32'h0000_FFFF, "armed lanes without training words");
+
+    // a dropped edge makes the reload move rx_time, so a latency measured before the load differs by one
+    rx_slip[0] = 1;
+    rx_slip[1] = 1;
+    repeat (20) core_step();
+    fork
+      realign(2'b11);
+      begin
+        @(request_raised);
+        reached = request_cycle + port_delay;
+
+        // the request toggles five edges after the write reaches the core, then crosses two receive flops
+        for (int lane = 0; lane < LANES; lane++) begin
+          first_sample = rx_edges[group_of(lane)] + 1 + (reached + 5 - cycle);
+          single_train_edge[lane] = first_sample - 5 + lane % GROUP_LANES;
+        end
+      end
+    join
+    while (cycle < reached + 30)
+      core_step();
+    for (int lane = 0; lane < LANES; lane++)
+      send_mode[lane] = SEND_TRAIN;
+    dma_words.delete();
+    start_transfer(16, 1);
+    wait_words(16, 8000, "training across a load");
+    for (int lane = 0; lane < LANES; lane++)
+      send_mode[lane] = SEND_DATA;
+    while (dma_words.size() > 0) begin
+      logic [31:0] word = dma_words.pop_front();
+      if (word[31:24] !== load_number[group_of(word[19:16])])
+        measured_early[group_of(word[19:16])]++;
+      check_result(word);
+    end
+    check_results_done(16'hFFFF);
+
+    // the words must straddle the load, or the test shows nothing
+    for (int group = 0; group < 2; group++)
+      if (measured_early[group] == 0 || measured_early[group] == GROUP_LANES)
+        fail($sformatf("%0d of 8 lanes of group %0d measured before the load, expected some on each side",
+                       measured_early[group], group));
+      else if (verbose)
+        note($sformatf("%0d of 8 lanes of group %0d measured before the load", measured_early[group], group));
   endtask
 
   initial begin : setup
