@@ -69,11 +69,11 @@ y = 2.151 um to y = 188.469 um.
      - Straps
      - Left edges, x in um
    * - ``VDD``
-     - 6
-     - 5.96, 27.56, 49.16, 70.76, 92.36, 113.96
+     - 12
+     - every 10.8 um from 5.96
    * - ``VSS``
-     - 7
-     - 3.36, 24.96, 46.56, 68.16, 89.76, 111.36, 132.96
+     - 13
+     - every 10.8 um from 3.36
 
 The abstract blocks M1 to M9 over the whole outline, so chip wiring crosses the
 block only above M9, and the chip's grid lands on these straps through V9. It must

@@ -351,6 +351,13 @@ estimates. The kit's model of the register file has the wrong ports, so the
 project has its own (``rtl/macros/fakeregfile_128x64.sv``), which reads the old word
 when a read and a write of one address meet.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5bb40c1``, the RTL of the layout that the sign-off
+run ``whole2`` passed. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Size
 ----
 
@@ -643,17 +650,17 @@ to M5 through stacked vias. The V6 and V8 arrays use cut pitches of 0.078 um and
      - vertical
      - 0.544
      - 0.128
-     - 10.8
+     - 5.4
    * - M8
      - horizontal
      - 1.6
      - 1.0
-     - 21.6
+     - 10.8
    * - M9
      - vertical
      - 1.6
      - 1.0
-     - 21.6
+     - 10.8
    * - M5 over each memory
      - vertical
      - 0.12
@@ -663,7 +670,7 @@ to M5 through stacked vias. The V6 and V8 arrays use cut pitches of 0.078 um and
 Each memory has a grid of its own, M5 straps across its M4 supply pins that join
 the core grid at M6. Its halo is 1 um, half the row halo, so that the core straps
 still reach the rails beside each memory. The block's supply pins are the M9
-straps, six of VDD and seven of VSS, running the full core height. The chip's grid
+straps, twelve of VDD and thirteen of VSS, running the full core height. The chip's grid
 lands on them.
 
 IR drop budget
@@ -673,52 +680,18 @@ The limit is 2% of 0.63 V, 12.6 mV on each of VDD and VSS, at the SS corner.
 ``link_sync`` is the only hardened level, so the whole limit is its own. The
 budget assumes that the block is fed at its M9 pins and that the chip's grid lands
 on every M9 strap at intervals of at most 43 um along it. The memories draw 1.2 mW
-per lane buffer and 0.5 mW per schedule RAM, 20.2 mW or 32 mA in all, and the
-standard cells are taken at about 38 mA, about 70 mA per rail in total.
+per lane buffer and 0.5 mW per schedule RAM, 20.2 mW in all, and the workload
+brings the block to 132 mW, about 210 mA per rail at 0.63 V.
 
-Spread over the core, 70 mA is 2.85 uA/um2. Each strap segment is fed at both ends
-by the layer above, so its largest drop is *i r L*\ :sup:`2` / 8, where *i* is the
-current per um of strap, *r* its resistance per um and *L* the pitch of the layer
-that feeds it. Layer resistances are the kit's values at minimum width, scaled to
-the strap width, with M8 and M9 taken as M7.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Segment
-     - Fed every (um)
-     - Drop (mV)
-   * - M1 and M2 rails
-     - 5.4
-     - 0.08
-   * - vias from M2 to M5
-     -
-     - 0.19
-   * - M5
-     - 5.4
-     - 0.22
-   * - M6
-     - 10.8
-     - 0.30
-   * - M7
-     - 21.6
-     - 1.32
-   * - M8
-     - 21.6
-     - 0.90
-   * - M9
-     - 43
-     - 3.6
-   * - sum
-     -
-     - 6.6
-
-Beside a lane buffer the current density is 2.4 times the average, which raises
-the M5 to M7 share from 1.8 mV to about 4.4 mV and the sum to about 9.2 mV. The
-pitches above therefore leave about 3 mV of the 12.6 mV in hand. These are
-estimates from the planned current. The drop measured by the sign-off power and IR
-checks with the workload's activity is given in the README. Those checks had not
-run on the ``phys1`` layout, because the bench did not build in that run.
+A first estimate from the plan's 70 mA per rail put the drop near 9 mV with M7 at
+a 10.8 um pitch and M8 and M9 at 21.6 um. The workload's current is three times
+that, and the sign-off run ``whole1`` read 14 mV (2.22%) at a lane buffer, where
+the memories' current meets the densest cells and each buffer drew through one M8
+band and at most one M7 strap. M8 and M9 carry no signal and M7 is the least used
+signal layer, so their pitch was halved. The trial run ``trial_ir`` then read
+5.7 mV (0.91%) on VDD and 5.4 mV (0.85%) on VSS, at the root buffer of
+``clk_rxa``. The figure of the latest whole run is in the README. The memories'
+power is the limits' fixed figure, so the drop near them is an estimate.
 
 Clock trees and scheduled skew
 ------------------------------

@@ -18,3 +18,113 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - DRC
      - Cell area (um2)
      - Record
+   * - trial synthesis
+     - ``5bb40c1``
+     - synthesis
+     - -0.095 (estimate)
+     - -2.024
+     -
+     -
+     -
+     - 10,568 (Liberty)
+     - ``trial-synthesis.rst``
+   * - place R1
+     - ``5bb40c1``
+     - stopped in scan stitching
+     -
+     -
+     -
+     - 0.099
+     -
+     -
+     - ``placement.rst``
+   * - place R3
+     - ``a25a9e9``
+     - placed
+     - -0.0002
+     - -0.0002
+     - +0.0129 (SS)
+     - 0.099
+     -
+     - 6,720
+     - ``placement.rst``
+   * - route R1
+     - ``a25a9e9`` with the back end in progress
+     - detailed routing, stopped
+     - +0.0109 (global route)
+     - 0
+     - +0.0056
+     - 0
+     - about 1,400
+     -
+     - ``routing-track-phase.rst``
+   * - route R2, lane buffers moved by hand
+     - ``a25a9e9`` with the back end in progress
+     - routed
+     - +0.0051
+     - 0
+     - +0.0051
+     - 0
+     - 0
+     -
+     - ``routing-track-phase.rst``
+   * - ``phys1`` (sign-off, logic to decks)
+     - ``e51a5d2``
+     - routed, GDS
+     - +0.0196
+     - 0
+     - +0.0052
+     - 0
+     - 0
+     - 7,044
+     - ``first-pass.rst``
+   * - ``function1`` (sign-off, function)
+     - ``f72167f``
+     - routed, GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``first-pass.rst``, ``mutants.rst``
+   * - ``mutants2`` (sign-off, bench and mutants)
+     - ``84189d5``
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - ``whole1`` (whole sign-off)
+     - ``84189d5``, layout of ``e51a5d2``
+     - routed, GDS
+     - +0.0196
+     - 0
+     - +0.0052
+     - 0
+     - 0
+     - 7,044
+     - ``whole-signoff-1.rst``
+   * - ``trial_ir`` (sign-off, power to DRC)
+     - the grid change of ``f63ee9a``, in its own build folder
+     - routed, GDS
+     - +0.0261
+     - 0
+     - +0.0063
+     - 0
+     - 0
+     -
+     - ``grid-density.rst``
+   * - ``whole2`` (whole sign-off)
+     - ``f63ee9a``
+     - routed, GDS
+     - +0.0261
+     - 0
+     - +0.0063
+     - 0
+     - 0
+     - 7,028
+     - ``whole-signoff-2.rst``
