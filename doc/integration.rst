@@ -41,7 +41,7 @@ files again from the ECO database. The constraints are kept in the repository.
      -
    * - constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - Each sources ``common.sdc``, ``scan_ports.sdc`` and ``crossings.sdc`` beside it, and the sign-off tool's SDC helper (``/opt/signoff/sdc.tcl``), which sets the port budgets against the mean clock arrival.
+     - Each sources ``common.sdc``, ``scan_ports.sdc`` and ``crossings.sdc`` beside it, and the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which set the port budgets against the mean clock arrival.
    * - scheduled offsets
      - ``doc/offsets.rst``
      - Written by ``make offsets`` from the routed layout.

@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-HELPER = Path(__file__).with_name("clock_sinks.tcl")
+SINK_SCRIPT = Path(__file__).with_name("clock_sinks.tcl")
 
 # scheduled groups, by master and clock pin
 DEFAULT_GROUPS = [
@@ -191,7 +191,7 @@ def run_helper(corner, libs, spef, options, work):
         "CLOCK_CORNER": corner,
         "CLOCK_REPORT": str(report),
     })
-    command = [options.openroad, "-no_init", "-threads", str(options.threads), "-exit", str(HELPER)]
+    command = [options.openroad, "-no_init", "-threads", str(options.threads), "-exit", str(SINK_SCRIPT)]
     try:
         with open(log, "w") as output:
             result = subprocess.run(command, env=environment, stdout=output,
