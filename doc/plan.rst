@@ -425,14 +425,20 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesized netlist. Its standard cells take
+The outline was derived once, from the netlist of the RTL freeze, and is now
+frozen with it. The floorplan stage takes the die and core boxes below as given
+(``die_area`` and ``core_area`` in ``flow/settings.tcl``), so a later netlist
+change cannot move the outline, and the floorplan checks hold the layout to them
+and report the starting utilization and aspect against 46% and 1.4.
+
+At the freeze the standard cells took
 6,089.3 um2, with every flop counted as the scan flop that replaces it. The macros
 take 5,196.6 um2, which is 16 x 8.36 x 33.6 um plus 2 x 8.36 x 42.0 um. At the
 starting utilization of 46% the core needs 11,285.9 / 0.46 = 24,534.6 um2. With a
 margin m = 2.16 um on every side and a die 1.4 times as tall as wide, the die
 width w solves (w - 2m)(1.4w - 2m) = 24,534.6 um2, which gives w = 136.09 um. The
 core width is then rounded to whole sites of 0.054 um and the core height to whole
-pairs of 0.27 um rows.
+pairs of 0.27 um rows. The core box is (2.16, 2.16) to (133.92, 188.46) um.
 
 .. list-table::
    :header-rows: 1

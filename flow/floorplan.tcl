@@ -20,27 +20,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# outline 1.4 times as tall as wide, core at the starting utilization
-# the die width w solves (w - 2m)(a w - 2m) = core area, then both sides snap to sites and row pairs
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $outline_aspect
-set m $core_margin
-set die_width [expr {(2*$m*(1+$a) + sqrt(4*$m*$m*(1+$a)*(1+$a) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
-foreach lib [$db getLibs] {
-  set row_site [$lib findSite $site]
-  if {$row_site ne "NULL"} break
-}
-set site_width [expr {double([$row_site getWidth]) / $dbu}]
-set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set core_width [expr {$site_width * round(($die_width - 2*$m) / $site_width)}]
-set core_height [expr {2 * $row_height * round(($a*$die_width - 2*$m) / (2*$row_height))}]
-set die_width [expr {$core_width + 2*$m}]
-set die_height [expr {$core_height + 2*$m}]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+# frozen outline and core box
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $tracks_script
+
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 puts [format "outline %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $die_width $die_height [expr {$core_width*$core_height}] $cell_area $macro_area \

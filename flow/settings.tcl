@@ -37,10 +37,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set synth_effort medium
 
 # floorplan
+# the outline was frozen with the RTL, from 46% starting utilization and a 1.4 aspect,
+# so a later netlist change cannot move it
 set site asap7sc7p5t
+set die_area {0 0 136.08 190.62}
+set core_area {2.16 2.16 133.92 188.46}
 set core_utilization 0.46
 set outline_aspect 1.4
-set core_margin 2.16
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # signals route on M2 to M7, M1 carries only the cells' own pins
 set signal_layers M2-M7

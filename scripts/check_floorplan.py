@@ -9,6 +9,9 @@ import re
 import subprocess
 import sys
 
+DIE_AREA = (0.0, 0.0, 136.08, 190.62)
+CORE_AREA = (2.16, 2.16, 133.92, 188.46)
+OUTLINE_TOLERANCE_UM = 0.001
 STARTING_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 OUTLINE_ASPECT = 1.4
@@ -66,13 +69,21 @@ def check(report, settings):
            f"settings: core_utilization {settings['core_utilization']}, target {STARTING_UTILIZATION}")
     expect(abs(float(settings["outline_aspect"]) - OUTLINE_ASPECT) < 1e-9,
            f"settings: outline_aspect {settings['outline_aspect']}, target {OUTLINE_ASPECT}")
+    for key, frozen in (("die_area", DIE_AREA), ("core_area", CORE_AREA)):
+        values = [float(value) for value in settings[key].split()]
+        expect(len(values) == 4 and all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(values, frozen)),
+               f"settings: {key} {settings[key]}, frozen at {' '.join(f'{v:g}' for v in frozen)}")
     expect(float(settings["macro_halo"]) >= HALO_UM, f"settings: macro_halo {settings['macro_halo']} under {HALO_UM} um")
     expect(int(settings["scan_chain_count"]) == CHAIN_COUNT, f"settings: scan_chain_count {settings['scan_chain_count']}")
     low, _, high = settings["signal_layers"].partition("-")
     expect(layer_number(high) == layer_number(TOP_SIGNAL_LAYER) and 1 <= layer_number(low) <= layer_number(high),
            f"settings: signal layers {settings['signal_layers']}, signals must stay on M1 to {TOP_SIGNAL_LAYER}")
 
-    # outline and utilization
+    # frozen outline, then utilization and aspect against it
+    for key, frozen in (("die", DIE_AREA), ("core", CORE_AREA)):
+        box = report[key]
+        expect(all(abs(a - b) <= OUTLINE_TOLERANCE_UM for a, b in zip(box, frozen)),
+               f"outline: {key} {' '.join(f'{v:g}' for v in box)}, frozen at {' '.join(f'{v:g}' for v in frozen)}")
     x0, y0, x1, y1 = report["die"]
     aspect = (y1 - y0) / (x1 - x0)
     expect(abs(aspect - OUTLINE_ASPECT) <= ASPECT_TOLERANCE * OUTLINE_ASPECT,
@@ -156,6 +167,10 @@ def main():
     except (OSError, ValueError, KeyError, RuntimeError, subprocess.SubprocessError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
+    x0, y0, x1, y1 = report["die"]
+    print(f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {(y1 - y0) / (x1 - x0):.3f} "
+          f"(target {OUTLINE_ASPECT}), starting utilization {100 * report['starting_utilization']:.2f}% "
+          f"(target {100 * STARTING_UTILIZATION:.0f}%)")
     for miss in misses:
         print(f"MISS {miss}")
     print(f"check_floorplan: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")

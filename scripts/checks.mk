@@ -40,9 +40,13 @@ SHIFT_DRIVES ?= scan_en=1 scan_mode=1 rst_core_n=1 rst_rxa_n=1 rst_rxb_n=1 rst_c
 
 CHECK_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
 
-.PHONY: own-checks clock-check cell-mix-check floorplan-check scan-shift-check
+.PHONY: own-checks clock-check clock-wires cell-mix-check floorplan-check scan-shift-check
 
-own-checks: clock-check cell-mix-check floorplan-check scan-shift-check
+own-checks: clock-check clock-wires cell-mix-check floorplan-check scan-shift-check
+
+# trunk nets on M5 to M7, leaf nets left to the router
+clock-wires:
+	$(PYTHON) $(CHECK_SCRIPTS)clock_wires.py --def $(LAYOUT_DEF) --json $(CHECK_DIR)/clock_wires.json
 
 clock-check:
 	$(PYTHON) $(CHECK_SCRIPTS)clock_check.py --def $(LAYOUT_DEF) --sdc $(FUNC_SDC) \
@@ -56,9 +60,12 @@ cell-mix-check:
 	$(PYTHON) $(CHECK_SCRIPTS)cell_mix_check.py --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) \
 	  --json $(CHECK_DIR)/cell_mix.json
 
+# die size frozen with the RTL
+FROZEN_OUTLINE := 136.08 190.62
+
 floorplan-check:
 	$(PYTHON) $(CHECK_SCRIPTS)floorplan_targets.py --floorplan-report $(FLOORPLAN_REPORT) \
-	  --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) --json $(CHECK_DIR)/floorplan.json
+	  --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) --outline $(FROZEN_OUTLINE) --json $(CHECK_DIR)/floorplan.json
 
 scan-shift-check:
 	$(PYTHON) $(CHECK_SCRIPTS)scan_shift_sim.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) \

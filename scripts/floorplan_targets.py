@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=0.5, help="percentage points")
     parser.add_argument("--aspect", type=float, default=1.4, help="height over width")
     parser.add_argument("--aspect-tolerance", type=float, default=0.014)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die size in um")
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--json")
     options = parser.parse_args()
@@ -174,6 +176,11 @@ def main():
         aspect = height / width
         figures.update({"die_width_um": width, "die_height_um": height, "aspect": round(aspect, 4)})
         print(f"outline {width:.3f} x {height:.3f} um, height over width {aspect:.3f}")
+        if options.outline:
+            frozen_width, frozen_height = options.outline
+            if abs(width - frozen_width) > 0.001 or abs(height - frozen_height) > 0.001:
+                misses.append(f"outline {width:.3f} x {height:.3f} um, frozen at "
+                              f"{frozen_width:g} x {frozen_height:g} um")
         if abs(aspect - options.aspect) > options.aspect_tolerance:
             misses.append(f"outline height over width {aspect:.3f}, target {options.aspect:g} "
                           f"+/- {options.aspect_tolerance:g}")

@@ -93,3 +93,9 @@ max = 2.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 4
+
+# outline at RTL freeze, from the 46% starting utilization and the 1.4 aspect (136.08 x 190.62 um)
+[[goal]]
+figure = "die_area_um2"
+min = 25900
+max = 25980

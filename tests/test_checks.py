@@ -1,3 +1,4 @@
+import json
 import os
 import subprocess
 import sys
@@ -52,6 +53,32 @@ def test_clock_group_without_sinks():
     assert "no sink matches" in output
 
 
+# clock wiring
+
+def test_clock_wires_good():
+    code, output = run("clock_wires.py", "--def", CASES / "clock_wires" / "tree.def")
+    assert code == 0, output
+    assert "trunk: 2 nets (1 with a non-default rule), 30.1 um, 99.8% on M5,M6,M7" in output
+
+
+def test_clock_wires_low_trunk(tmp_path):
+    layout = tmp_path / "low.def"
+    text = (CASES / "clock_wires" / "tree.def").read_text()
+    layout.write_text(text.replace("+ ROUTED M7 ( 20000 20000 ) ( 10000 * )", "+ ROUTED M3 ( 20000 20000 ) ( 10000 * )"))
+    code, output = run("clock_wires.py", "--def", layout)
+    assert code == 1, output
+    assert "trunk nets have 66.6% of their wire" in output
+
+
+def test_clock_wires_cut_short(tmp_path):
+    layout = tmp_path / "cut.def"
+    text = (CASES / "clock_wires" / "tree.def").read_text()
+    layout.write_text(text[:text.index("END NETS")])
+    code, output = run("clock_wires.py", "--def", layout)
+    assert code == 2, output
+    assert "no complete NETS section" in output
+
+
 # cell mix
 
 def test_cell_mix_good():
@@ -94,6 +121,41 @@ def test_floorplan_bad(layout, report, miss):
                        "--floorplan-report", CASES / report, "--lef", CELL_LEFS[0])
     assert code == 1, output
     assert miss in output
+
+
+def test_floorplan_outline_moved():
+    code, output = run("floorplan_targets.py", "--def", CASES / "floorplan_good.def",
+                       "--floorplan-report", CASES / "floorplan_good.log", "--lef", CELL_LEFS[0],
+                       "--outline", "136.08", "190.62")
+    assert code == 1, output
+    assert "frozen at 136.08 x 190.62 um" in output
+
+
+def placed_check(report):
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", str(KIT.parents[1]))
+    result = subprocess.run([sys.executable, str(SCRIPTS / "check_floorplan.py"), str(report),
+                             str(ROOT / "flow" / "settings.tcl")], cwd=ROOT, env=environment,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
+    return result.returncode, result.stdout
+
+
+def test_placed_bad():
+    code, output = placed_check(CASES / "check_floorplan" / "bad_placed.json")
+    assert code == 1, output
+    for miss in ("starting utilization 52.00%", "orientation R0", "on the east edge, north expected",
+                 "crosses clock domains", "rows reach into"):
+        assert miss in output
+
+
+def test_placed_outline_moved(tmp_path):
+    report = json.loads((CASES / "check_floorplan" / "bad_placed.json").read_text())
+    report["die"] = [0.0, 0.0, 137.16, 190.62]
+    moved = tmp_path / "moved.json"
+    moved.write_text(json.dumps(report))
+    code, output = placed_check(moved)
+    assert code == 1, output
+    assert "outline: die 0 0 137.16 190.62, frozen at 0 0 136.08 190.62" in output
 
 
 def test_floorplan_cut_short(tmp_path):
