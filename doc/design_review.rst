@@ -62,8 +62,8 @@ Findings on the plan
    * - R9
      - Clock insertion over 350 ps with an RVT tree, a weak gate stage and a late group.
      - serious
-     - Early offsets only, LVT clock cells, ICGx2 or larger, clock wiring on M5 and above, clock ports in the middle of their groups.
-     - Clock tree stage; ``scripts/clock_check.py``
+     - Early offsets only, LVT clock cells, ICGx2 or larger, clock trunk nets on M5 to M7 with the non-default rule on the upper half of the levels and leaf nets left to the router, clock ports in the middle of their groups.
+     - Clock tree stage; ``scripts/clock_check.py``, ``scripts/clock_wires.py``; run record ``runs/clock-wiring.rst``
    * - R10
      - IR drop read against every top strap shows little, the corner was not stated, and M6 and M8 were both horizontal.
      - moderate

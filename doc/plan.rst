@@ -592,12 +592,46 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M7. M1 is used only inside the cells, and M8 and M9
-carry only the power grid. Clock nets are given M5 to M7, and the upper half of
-each tree's levels takes a non-default rule. In the ``phys1`` layout the trunk
-nets, from the root down to the last buffer level, have 98% of their 5.3 mm of
-wire on M5 to M7. The leaf nets, from the last buffers to the registers, have 86%
-of their 10.0 mm on M2 to M4, because the router reaches the register clock pins
-from below. All routed wiring, clock nets included, is split as follows.
+carry only the power grid.
+
+Clock nets follow two rules by tree level. Trunk nets, from the clock port down to
+the inputs of the last buffers and of the memory clock buffers, are routed on M5 to
+M7, and the upper half of each tree's levels takes the tree stage's non-default
+rule (``CTS_NDR_0``, wider and spaced). Only the stubs and via stacks down to the
+buffer pins use lower layers. Leaf nets, from the last buffers to the register and
+memory clock pins, are routed on any signal layer at the router's choice, and most
+of their wire lies on M2 to M4. A leaf net spans one sink cluster of at most 40 um
+(24 um of wire on average), so it is short against the trunk, and the spread it
+adds between registers is part of the measured skew (20.8 ps on ``clk_core`` in
+run ``whole2``, against 80 ps). Lifting every leaf onto M5 would add a via stack
+from M1 to M5 at each of the 8,447 sinks and take tracks on M5 and M6, which
+already carry 37% of all routed wire. The rule is checked on every routed layout by ``scripts/clock_wires.py``, which fails
+when the trunk nets have less than 90% of their wire on M5 to M7.
+
+The figures below are from ``scripts/clock_wires.py`` on the layout of run
+``whole2``. The 34 leaf nets with the non-default rule are the nets of the early
+memory clock buffers and the short nets from the upper levels to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Wire (um)
+     - M2 to M4
+     - M5 to M7
+   * - trunk
+     - 103 (20 with the rule)
+     - 4,535.5
+     - 2.0%
+     - 98.0%
+   * - leaf
+     - 457 (34 with the rule)
+     - 11,216.5
+     - 77.8%
+     - 22.2%
+
+All routed wiring, clock nets included, is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -710,8 +744,8 @@ and the tree is built of LVT buffers (BUFx8, BUFx12f and BUFx16f). Every clock
 gate is an LVT ICGx2, and the clock tree stage replaces any gate of another size
 or threshold voltage. Each gate serves one region of registers, so the gate stage
 appears once on any path. The 48 gates are all on ``clk_core``, one for each
-lane's read registers, each slot register and each FIFO entry. Clock trunks run on
-M5 to M7 (see Routing layers). The tree builder is bounded to 60 ps of skew, below the 80 ps target, so
+lane's read registers, each slot register and each FIFO entry. Clock trunk nets run on
+M5 to M7 and leaf nets on the router's choice of layers (see Routing layers). The tree builder is bounded to 60 ps of skew, below the 80 ps target, so
 that it does not trade skew for slack.
 
 The figures below are late arrivals at SS with the 5% derate, from
