@@ -10,13 +10,15 @@ set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir
 write_db $flow_dir/final.odb
 write_def $layout_dir/final.def
+# taps, fill and decap have no timing view, so they are found by their masters
 set physical_only {}
-foreach pattern {TAPCELL_* FILLER* DECAP*} {
-  foreach cell [get_lib_cells -quiet */$pattern] {
-    lappend physical_only [get_name $cell]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    dict set physical_only $master 1
   }
 }
-write_verilog -remove_cells [lsort -unique $physical_only] $layout_dir/link_sync.v
+write_verilog -remove_cells [lsort [dict keys $physical_only]] $layout_dir/link_sync.v
 
 # parasitics
 # ASAP7 has one set of extraction rules, so every corner takes the same SPEF.
