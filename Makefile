@@ -12,7 +12,7 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-all: finish offsets
+all: finish views offsets
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -23,9 +23,9 @@ test:
 layout: finish
 
 # whole sign-off from the committed sources, then the checks that it leaves to the project
-signoff: finish offsets
+signoff: finish views offsets
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k own-checks xcheck scan-shift-check
+	$(MAKE) -k own-checks xcheck scan-shift-check readback READBACK_REF=build/signoff/link_sync
 
 # between layouts
 signoff-slack: finish

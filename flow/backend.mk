@@ -13,12 +13,19 @@ KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 VIEW_CORNERS = ss tt ff
+SHIFT_VIEW_CORNERS = ss ff
+VIEW_LOGS ?= $(FLOW_DIR)
+VIEW_FILES = $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/link_sync.lef $(LAYOUT_DIR)/link_sync_pg.v \
+  $(LAYOUT_DIR)/link_sync_func.sdc $(LAYOUT_DIR)/link_sync_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/link_sync_$(corner).lib) \
+  $(foreach corner,$(SHIFT_VIEW_CORNERS),$(LAYOUT_DIR)/link_sync_shift_$(corner).lib)
 
-.PHONY: cts route finish eco offsets
+.PHONY: cts route finish views eco offsets readback readback-negative
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 finish: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/link_sync.png $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/link_sync_$(corner).lib)
+views: $(VIEW_FILES)
 eco: $(FLOW_DIR)/stamps/eco_finish
 offsets: doc/offsets.rst
 
@@ -39,9 +46,22 @@ $(FLOW_DIR)/stamps/finish: flow/finish.tcl $(FLOW_DIR)/route.odb $(BACKEND_COMMO
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/stamps/finish
 	ROUTED_DB=route.odb $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; false)
 
-# timing views, one corner a session
-$(LAYOUT_DIR)/link_sync_%.lib: $(LAYOUT_DIR)/final.def flow/views.tcl flow/corners.tcl
-	TIMING_CORNER=$* $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/views_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/views_$*.log; false)
+# constraints of each mode as the timer holds them on the routed layout
+$(LAYOUT_DIR)/link_sync_%.sdc: $(LAYOUT_DIR)/final.def flow/write_sdc.tcl flow/corners.tcl $(SDC_FILES)
+	TIMING_MODE=$* $(LAYOUT_RUN) flow/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/sdc_$*.log; false)
+
+# timing views, one mode and corner a session; the abstract comes with func at ss
+define timing_view
+$(LAYOUT_DIR)/link_sync_$(1).lib $(4) &: $(LAYOUT_DIR)/link_sync_$(2).sdc flow/views.tcl flow/corners.tcl
+	TIMING_MODE=$(2) TIMING_CORNER=$(3) $$(LAYOUT_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/views_$(1).log; false)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner),func,$(corner),$(if $(filter ss,$(corner)),$(LAYOUT_DIR)/link_sync.lef))))
+$(foreach corner,$(SHIFT_VIEW_CORNERS),$(eval $(call timing_view,shift_$(corner),shift,$(corner))))
+
+# netlist for the chip's LVS
+$(LAYOUT_DIR)/link_sync_pg.v: $(LAYOUT_DIR)/final.def flow/physical_netlist.tcl
+	$(LAYOUT_RUN) flow/physical_netlist.tcl > $(VIEW_LOGS)/physical_netlist.log 2>&1 || (tail -20 $(VIEW_LOGS)/physical_netlist.log; false)
 
 # the memories have no layout of their own, so their cells stay empty
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/merge_gds.py
@@ -58,11 +78,11 @@ $(FLOW_DIR)/stamps/eco: flow/eco.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/stamps/fi
 	$(stamp)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco
 	$(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; false)
-$(FLOW_DIR)/stamps/eco_finish: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/views.tcl scripts/merge_gds.py flow/picture.tcl
+$(FLOW_DIR)/stamps/eco_finish: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/views.tcl flow/write_sdc.tcl flow/physical_netlist.tcl \
+  scripts/merge_gds.py flow/picture.tcl
 	ROUTED_DB=eco.odb $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/eco_finish.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_finish.log; false)
-	rm -f $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/link_sync.png $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/link_sync_$(corner).lib)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/link_sync.png \
-	  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/link_sync_$(corner).lib)
+	rm -f $(VIEW_FILES) $(LAYOUT_DIR)/link_sync.png
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(LAYOUT_DIR)/final.def $(VIEW_FILES) $(LAYOUT_DIR)/link_sync.png
 	@touch $@
 
 # scheduled offsets, each corner timed alone
@@ -70,3 +90,36 @@ $(FLOW_DIR)/offsets_%.tsv: $(LAYOUT_DIR)/final.def scripts/offset_table.tcl flow
 	TIMING_CORNER=$* OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(FLOW_DIR)/offsets_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/offsets_$*.log; false)
 doc/offsets.rst: $(FLOW_DIR)/offsets_ss.tsv $(FLOW_DIR)/offsets_ff.tsv scripts/offset_table.py
 	python3 scripts/offset_table.py --slow $(FLOW_DIR)/offsets_ss.tsv --fast $(FLOW_DIR)/offsets_ff.tsv --output $@
+
+# the views read back as a parent design reads them, against a whole sign-off run
+READBACK_REF ?= build/signoff/link_sync
+READBACK_DIR ?= build/readback
+READBACK = python3 scripts/readback.py --views $(LAYOUT_DIR) --signoff $(READBACK_REF) --platform $(PLATFORM_DIR) \
+  --threads $(THREADS)
+NEGATIVE_DIR = $(READBACK_DIR)/negative
+
+readback: $(VIEW_FILES)
+	$(READBACK) --work $(READBACK_DIR)/views
+
+# the read-back must fail on a pin moved to another edge, a missing arc, a budget that is not the
+# specification's and a cell without a supply
+readback-negative: $(VIEW_FILES)
+	@mkdir -p $(NEGATIVE_DIR)
+	python3 scripts/readback_faults.py move-pin --input $(LAYOUT_DIR)/link_sync.lef --pin 'east_valid[0]' --edge west \
+	  --output $(NEGATIVE_DIR)/link_sync.lef
+	! $(READBACK) --parts pins --lef $(NEGATIVE_DIR)/link_sync.lef --work $(NEGATIVE_DIR)/pin > $(NEGATIVE_DIR)/pin.log 2>&1
+	grep -F 'fault: abstract: east_valid[0] on west M4, planned east M4' $(NEGATIVE_DIR)/pin.log
+	python3 scripts/readback_faults.py drop-arc --input $(LAYOUT_DIR)/link_sync_ss.lib --pin 'rxa_word[0]' \
+	  --timing-type setup_rising --output $(NEGATIVE_DIR)/link_sync_ss.lib
+	! $(READBACK) --parts timing --liberty ss=$(NEGATIVE_DIR)/link_sync_ss.lib --work $(NEGATIVE_DIR)/arc > $(NEGATIVE_DIR)/arc.log 2>&1
+	grep -F 'fault: func setup at ss: the parent read-back leaves 1 west A lanes inputs untimed that sign-off times, first rxa_word[0]' \
+	  $(NEGATIVE_DIR)/arc.log
+	python3 scripts/readback_faults.py change-delay --input $(LAYOUT_DIR)/link_sync_func.sdc --pin 'rxa_word[0]' --side max \
+	  --value 450.0000 --output $(NEGATIVE_DIR)/link_sync_func.sdc
+	! $(READBACK) --parts pins --sdc func=$(NEGATIVE_DIR)/link_sync_func.sdc --work $(NEGATIVE_DIR)/budget > $(NEGATIVE_DIR)/budget.log 2>&1
+	grep -F "fault: func: rxa_word[0] max input delay 0.45 ns, the specification's budget 0.4 ns" $(NEGATIVE_DIR)/budget.log
+	python3 scripts/readback_faults.py drop-supply --input $(LAYOUT_DIR)/link_sync_pg.v --supply VSS \
+	  --output $(NEGATIVE_DIR)/link_sync_pg.v
+	! $(READBACK) --parts netlist --physical-netlist $(NEGATIVE_DIR)/link_sync_pg.v --work $(NEGATIVE_DIR)/supply \
+	  > $(NEGATIVE_DIR)/supply.log 2>&1
+	grep -F 'fault: physical netlist: 1 instances without both supplies' $(NEGATIVE_DIR)/supply.log

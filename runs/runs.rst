@@ -138,3 +138,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      -
      -
      - ``worst-paths.rst``
+   * - ``readback`` (hand-off views read back against ``whole2``)
+     - layout of ``f63ee9a``
+     - hand-off views, parent read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``readback.rst``
