@@ -2,87 +2,414 @@ Integration notes
 =================
 
 ``link_sync`` is handed to chip integration as one hard block in ASAP7. It is
-hardened flat, with no hardened level inside it, and it has two modes, ``func``
-and ``shift``. Its ports and registers are specified in ``doc/interface.rst``, and
-its floorplan, clock trees and budgets in ``doc/plan.rst``. These notes give what
-the chip needs around the block. Figures come from the layout that sign-off run
-``phys1`` checked.
+hardened flat, with 16 lane buffers (``fakeregfile_128x64``) and 2 schedule RAMs
+(``fakeram7_256x32``) and no hardened level inside it, and it has two modes,
+``func`` and ``shift``. Its ports and registers are specified in
+``doc/interface.rst``, and its floorplan, clock trees and budgets in
+``doc/plan.rst``. These notes give what the chip needs around the block.
+
+Measured figures come from the whole sign-off run ``whole2`` on the layout that
+commit ``f63ee9a`` builds, from the project's clock and scan checks on that same
+layout, and from ``doc/offsets.rst``. Each figure is given once, in a table with
+its source named beside it, and a later run replaces the tables. Figures that rest
+on the memories' typical-only timing views are marked as estimates.
 
 Hand-off views
 --------------
 
-``make``, or ``make finish``, builds the layout and writes the views into
-``build/layout/`` (the make variable ``LAYOUT_DIR``). ``make eco`` writes the same
-files again from the ECO database. The constraints are kept in the repository.
+``make`` builds the layout, writes the views into ``build/layout/`` (the make
+variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. ``make eco``
+writes the same files again from the ECO database.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Notes
-   * - layout
-     - ``final.gds``
-     - Standard cells merged from the kit. The two memory cells are empty, because the kit has no layout for them.
-   * - abstract
-     - ``link_sync.lef``
-     - Signal pins, supply pins, and an obstruction on M1 to M9 over the whole outline.
-   * - timing
-     - ``link_sync_ss.lib``, ``link_sync_tt.lib``, ``link_sync_ff.lib``
-     - One corner each, from the ``func`` constraints and the extracted parasitics, without the input drivers.
-   * - netlist
-     - ``link_sync.v``
-     - Without tap, filler and decap cells.
-   * - parasitics
-     - ``link_sync_ss.spef``, ``link_sync_tt.spef``, ``link_sync_ff.spef``
-     - One extraction written three times, because the kit has one set of extraction rules.
-   * - placement and routing
-     - ``final.def``
-     -
-   * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - Each sources ``common.sdc``, ``scan_ports.sdc`` and ``crossings.sdc`` beside it, and the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which set the port budgets against the mean clock arrival.
-   * - scheduled offsets
-     - ``doc/offsets.rst``
-     - Written by ``make offsets`` from the routed layout.
+   * - File
+     - Format
+     - Use
+   * - ``final.gds``
+     - GDS
+     - Layout for the chip's merge, DRC and LVS. The standard cells are merged from the kit. The two memory cells, ``fakeregfile_128x64`` and ``fakeram7_256x32``, are empty because the kit has no layout for them, and the chip must merge their layout.
+   * - ``final.def``
+     - DEF
+     - Placed and routed block, with the pin positions given under Outline and pins.
+   * - ``link_sync.lef``
+     - LEF abstract
+     - Floorplan and routing of the chip. It holds the signal pins, the supply pins and an obstruction on M1 to M9 over the whole outline.
+   * - ``link_sync_ss.lib``, ``link_sync_tt.lib``, ``link_sync_ff.lib``
+     - Liberty
+     - Timing of the block in ``func``, one corner each, each written in a session of its own from the extracted parasitics. They leave out the input driving cells, and the chip's own drivers and loads apply to them.
+   * - ``link_sync_shift_ff.lib``, ``link_sync_shift_ss.lib``
+     - Liberty
+     - Timing of the block in ``shift``, written in the same way. FF is the corner that limits hold in shift, and SS gives its setup.
+   * - ``link_sync.v``
+     - Verilog
+     - Logical netlist for simulation and timing, without tap, filler and decap cells and without supply connections. A simulation needs the project's register file model (see Memory views).
+   * - ``link_sync_pg.v``
+     - Verilog
+     - Physical netlist with the tap, filler and decap cells and the supply connections, for the chip's LVS.
+   * - ``link_sync_ss.spef``, ``link_sync_tt.spef``, ``link_sync_ff.spef``
+     - SPEF
+     - Parasitics of the routed block. They are one extraction written three times, because the kit has one set of extraction rules.
+   * - ``link_sync_func.sdc``, ``link_sync_shift.sdc``
+     - SDC
+     - Constraints of each mode, written by the timer from the project's constraints. Each file stands alone. Port budgets, uncertainties, derates, exceptions and case analysis are plain commands in it. The chip reads ``link_sync_func.sdc`` in functional mode and ``link_sync_shift.sdc`` in shift.
+   * - ``doc/offsets.rst``
+     - reStructuredText
+     - Every scheduled clock offset with its reason and the slack on each side, written by ``make offsets`` from the routed layout.
+
+``make readback`` is the check of these views. It reads the LEF, the Liberty views
+and the netlist into a parent design, as the chip will, finds every pin on its
+planned edge and layer, and times each interface against the budgets. Its results
+are in ``runs/readback.rst``.
+
+The files in ``constraints/`` are not meant for the chip. They source the sign-off
+command's SDC procedures, which set the port budgets from clock arrivals inside
+the block. The written SDC files take their place.
+
+Timing the block in the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The written SDC files are in ps and fF and have no ``set_units`` line, so they are
+read in a session whose libraries set those units, as the kit's do. Each port
+budget carries ``-reference_pin``, the clock pin of the register nearest the
+clock's mean arrival, so the files apply as they stand when the block is timed
+flat from ``link_sync.v`` and its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register of the port budgets
+   * - ``clk_core``
+     - ``crossbar.slots[1].east_bits[56]$_SDFF_PP0_/CLK``
+   * - ``clk_rxa``
+     - ``group_a.time_base.write_pointer_gray[20]$_DFF_P_/CLK``
+   * - ``clk_rxb``
+     - ``group_b.lanes[5].receiver.stored[56]$_DFF_P_/CLK``
+   * - ``clk_cfg``
+     - ``queue.words_left[8]$_DFFE_PP_/CLK``
+
+With the Liberty views the chip sees no inner pin. It then times its paths to the
+block from the arrival of these registers, late at SS for setup and early at FF
+for hold, as in the table below, measured by the read-back on the layout of run
+``whole2``. The views' clock-to-output arcs do not carry the 5% on-chip variation,
+although their setup and hold arcs do, so the chip applies its own 0.95 and 1.05
+derates to the views' cell delays, as it does to its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference arrival, late at SS (ps)
+     - Reference arrival, early at FF (ps)
+   * - ``clk_core``
+     - 228.3
+     - 117.1
+   * - ``clk_rxa``
+     - 145.6
+     - 74.3
+   * - ``clk_rxb``
+     - 135.1
+     - 68.7
+   * - ``clk_cfg``
+     - 88.3
+     - 44.5
 
 Outline and pins
 ----------------
 
 The outline is 136.08 um wide and 190.62 um tall, with its origin at the lower
-left. Signal pins are on M4 on the west and east edges and on M5 on the north
-edge. The south edge has no pins. The order of the pins on each edge is given in
-``doc/plan.rst`` (Floorplan, Pins). The lane pins face the PHY groups on the west,
-the slot and done pins face the processor array on the east, and the register,
-DMA, transmit and scan pins are on the north edge.
+left. Signal pins lie on the die edge, on M4 on the west and east edges and on M5
+on the north edge. The south edge has no pins. Each M4 pin is 0.084 um deep and
+0.024 um wide, and each M5 pin 0.024 um wide and 0.084 um deep. The lane pins face
+the PHY groups on the west, the slot and done pins face the processor array on the
+east, and the register, DMA, transmit and scan pins are on the north edge. Each
+clock port stands in the middle of its group's pins, so that its tree starts at
+the centre of the registers it serves.
+
+Positions below are pin centres in um, read from the ``PINS`` section of
+``final.def`` of run ``whole2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Spacing (um)
+   * - west
+     - M4
+     - 1,044
+     - y 4.092 to 186.540
+     - 0.144 or 0.192, on the M4 tracks
+   * - east
+     - M4
+     - 1,059
+     - y 4.092 to 186.540
+     - 0.144 or 0.192, on the M4 tracks
+   * - north
+     - M5
+     - 121
+     - x 4.524 to 131.532
+     - 1.056, and 1.104 at six places
+   * - south
+     -
+     - 0
+     -
+     -
+
+West edge
+~~~~~~~~~
+
+Group A (``clk_rxa``) fills the south half and group B (``clk_rxb``) the north
+half. Within each lane the word bits run upward in bit order, followed by the
+lane's valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Pins, from the south
+     - y (um)
+   * - 0
+     - ``rxa_word[0]`` to ``rxa_word[63]``, ``rxa_valid[0]``
+     - 4.092 to 15.276
+   * - 1
+     - ``rxa_word[64]`` to ``rxa_word[127]``, ``rxa_valid[1]``
+     - 15.468 to 26.652
+   * - 2
+     - ``rxa_word[128]`` to ``rxa_word[191]``, ``rxa_valid[2]``
+     - 26.844 to 38.028
+   * - 3
+     - ``rxa_word[192]`` to ``rxa_word[255]``, ``rxa_valid[3]``
+     - 38.220 to 49.404
+   * -
+     - ``clk_rxa``
+     - 49.548
+   * -
+     - ``rst_rxa_n``
+     - 49.740
+   * - 4
+     - ``rxa_word[256]`` to ``rxa_word[319]``, ``rxa_valid[4]``
+     - 49.932 to 61.116
+   * - 5
+     - ``rxa_word[320]`` to ``rxa_word[383]``, ``rxa_valid[5]``
+     - 61.308 to 72.492
+   * - 6
+     - ``rxa_word[384]`` to ``rxa_word[447]``, ``rxa_valid[6]``
+     - 72.636 to 83.868
+   * - 7
+     - ``rxa_word[448]`` to ``rxa_word[511]``, ``rxa_valid[7]``
+     - 84.012 to 95.244
+   * - 8
+     - ``rxb_word[0]`` to ``rxb_word[63]``, ``rxb_valid[0]``
+     - 95.388 to 106.572
+   * - 9
+     - ``rxb_word[64]`` to ``rxb_word[127]``, ``rxb_valid[1]``
+     - 106.764 to 117.948
+   * - 10
+     - ``rxb_word[128]`` to ``rxb_word[191]``, ``rxb_valid[2]``
+     - 118.140 to 129.324
+   * - 11
+     - ``rxb_word[192]`` to ``rxb_word[255]``, ``rxb_valid[3]``
+     - 129.516 to 140.700
+   * -
+     - ``clk_rxb``
+     - 140.892
+   * -
+     - ``rst_rxb_n``
+     - 141.036
+   * - 12
+     - ``rxb_word[256]`` to ``rxb_word[319]``, ``rxb_valid[4]``
+     - 141.228 to 152.412
+   * - 13
+     - ``rxb_word[320]`` to ``rxb_word[383]``, ``rxb_valid[5]``
+     - 152.604 to 163.788
+   * - 14
+     - ``rxb_word[384]`` to ``rxb_word[447]``, ``rxb_valid[6]``
+     - 163.980 to 175.164
+   * - 15
+     - ``rxb_word[448]`` to ``rxb_word[511]``, ``rxb_valid[7]``
+     - 175.356 to 186.540
+
+East edge
+~~~~~~~~~
+
+Within each slot the data bits run upward in bit order, followed by the slot's
+valid and its done input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Pins, from the south
+     - y (um)
+   * - 0
+     - ``east_data[0]`` to ``east_data[63]``, ``east_valid[0]``, ``east_done[0]``
+     - 4.092 to 15.276
+   * - 1
+     - ``east_data[64]`` to ``east_data[127]``, ``east_valid[1]``, ``east_done[1]``
+     - 15.468 to 26.700
+   * - 2
+     - ``east_data[128]`` to ``east_data[191]``, ``east_valid[2]``, ``east_done[2]``
+     - 26.844 to 38.076
+   * - 3
+     - ``east_data[192]`` to ``east_data[255]``, ``east_valid[3]``, ``east_done[3]``
+     - 38.220 to 49.452
+   * - 4
+     - ``east_data[256]`` to ``east_data[319]``, ``east_valid[4]``, ``east_done[4]``
+     - 49.596 to 60.828
+   * - 5
+     - ``east_data[320]`` to ``east_data[383]``, ``east_valid[5]``, ``east_done[5]``
+     - 60.972 to 72.204
+   * - 6
+     - ``east_data[384]`` to ``east_data[447]``, ``east_valid[6]``, ``east_done[6]``
+     - 72.396 to 83.580
+   * - 7
+     - ``east_data[448]`` to ``east_data[511]``, ``east_valid[7]``, ``east_done[7]``
+     - 83.772 to 94.956
+   * -
+     - ``clk_core``
+     - 95.148
+   * -
+     - ``rst_core_n``
+     - 95.292
+   * -
+     - ``east_release``
+     - 95.484
+   * - 8
+     - ``east_data[512]`` to ``east_data[575]``, ``east_valid[8]``, ``east_done[8]``
+     - 95.676 to 106.860
+   * - 9
+     - ``east_data[576]`` to ``east_data[639]``, ``east_valid[9]``, ``east_done[9]``
+     - 107.052 to 118.236
+   * - 10
+     - ``east_data[640]`` to ``east_data[703]``, ``east_valid[10]``, ``east_done[10]``
+     - 118.428 to 129.612
+   * - 11
+     - ``east_data[704]`` to ``east_data[767]``, ``east_valid[11]``, ``east_done[11]``
+     - 129.804 to 140.988
+   * - 12
+     - ``east_data[768]`` to ``east_data[831]``, ``east_valid[12]``, ``east_done[12]``
+     - 141.180 to 152.412
+   * - 13
+     - ``east_data[832]`` to ``east_data[895]``, ``east_valid[13]``, ``east_done[13]``
+     - 152.556 to 163.788
+   * - 14
+     - ``east_data[896]`` to ``east_data[959]``, ``east_valid[14]``, ``east_done[14]``
+     - 163.932 to 175.164
+   * - 15
+     - ``east_data[960]`` to ``east_data[1023]``, ``east_valid[15]``, ``east_done[15]``
+     - 175.308 to 186.540
+
+North edge
+~~~~~~~~~~
+
+The scan pins stand in pairs at both ends. The register port's write and read data
+bits alternate, bit by bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, from the west
+     - x (um)
+   * - ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_in[7]``, ``scan_out[7]``
+     - 4.524 to 20.412
+   * - ``scan_en``
+     - 21.468
+   * - ``scan_mode``
+     - 22.524
+   * - ``cfg_req``
+     - 23.580
+   * - ``cfg_write``
+     - 24.636
+   * - ``cfg_addr[0]`` to ``cfg_addr[11]``
+     - 25.692 to 37.356
+   * - ``cfg_wdata[0]``, ``cfg_rdata[0]`` and so on to ``cfg_wdata[12]``, ``cfg_rdata[12]``
+     - 38.412 to 64.860
+   * - ``cfg_wdata[13]``
+     - 65.916
+   * - ``clk_cfg``
+     - 66.972
+   * - ``rst_cfg_n``
+     - 68.028
+   * - ``cfg_rdata[13]``
+     - 69.084
+   * - ``cfg_wdata[14]``, ``cfg_rdata[14]`` and so on to ``cfg_wdata[31]``, ``cfg_rdata[31]``
+     - 70.140 to 107.196
+   * - ``cfg_ack``
+     - 108.252
+   * - ``dma_clr``
+     - 109.308
+   * - ``dma_breq``
+     - 110.364
+   * - ``dma_sreq``
+     - 111.420
+   * - ``dma_lsreq``
+     - 112.476
+   * - ``tx_arrive``
+     - 113.580
+   * - ``tx_parity``
+     - 114.636
+   * - ``scan_in[8]``, ``scan_out[8]`` and so on to ``scan_in[15]``, ``scan_out[15]``
+     - 115.692 to 131.532
 
 Supply
 ------
 
-The supply pins are the block's M9 straps. They are 1.6 um wide and run from
-y = 2.151 um to y = 188.469 um.
+The supply pins are the M9 straps of the block's grid. They run the full core
+height and are 1.6 um wide. Each VDD strap has a VSS strap 1.0 um west of it,
+and one more VSS strap stands at the east end.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Straps
-     - Left edges, x in um
+     - Left edges, x (um)
+     - y (um)
    * - ``VDD``
      - 12
-     - every 10.8 um from 5.96
+     - 5.96 to 124.76, every 10.8
+     - 2.151 to 188.469
    * - ``VSS``
      - 13
-     - every 10.8 um from 3.36
+     - 3.36 to 132.96, every 10.8
+     - 2.151 to 188.469, the easternmost to 188.560
 
 The abstract blocks M1 to M9 over the whole outline, so chip wiring crosses the
-block only above M9, and the chip's grid lands on these straps through V9. It must
-land on every strap at intervals of at most 43 um along it, which the block's IR
-budget assumes.
+block only above M9, and the chip's grid lands on these straps through V9.
 
-The IR drop limit is 2% per rail at SS, 12.6 mV of 0.63 V. ``link_sync`` is the
-only hardened level, so it takes the whole limit. The drop is measured from its
-M9 pins, so it does not include any drop in the chip's grid above them.
+The IR drop limit is 2% per rail at SS, 12.6 mV of 0.63 V. The plan gives the
+block the whole limit, because ``link_sync`` holds no hardened level below it. The
+block's figure is measured from its M9 pins. The drop in the chip's grid down to
+those pins adds to it, and the chip's own budget must allow for the sum.
+
+The figure rests on one feed assumption. Sign-off holds every M9 pin shape at the
+ideal supply over its whole length. To stay close to that, the chip's grid must
+land on every strap at intervals of at most 43 um along it, which is the
+assumption of the block's IR budget (``doc/plan.rst``, Power grid, IR drop
+budget). The drop along a strap between two landings is not in the figure. The
+memories draw the specification's fixed power (1.2 mW per lane buffer and 0.5 mW
+per schedule RAM), not a figure from their own views.
+
+Static IR drop in run ``whole2``, on the workload test in ``func`` at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - drop on ``VDD``
+     - 5.7 mV (0.91%)
+   * - drop on ``VSS``
+     - 5.38 mV (0.85%)
+   * - worst node, both rails
+     - root buffer of ``clk_rxa`` (``clkbuf_0_clk_rxa``), x 21.384 um, y 62.37 um on ``VDD`` and 62.1 um on ``VSS``
+   * - block power
+     - 132 mW
 
 Clocks
 ------
@@ -111,139 +438,525 @@ Clocks
      - 100 MHz, board controller
      - 100 MHz tester clock
 
-The timing views carry the insertion delay of each tree as clock tree path arcs
-from the clock port. The table gives them at a 20 ps transition at the port. The
-minimum of ``clk_core`` is set by the early memory clock pins, and the maximum by
-the latest register.
+Each clock has its own tree inside the block, from its port to the registers and
+memory clock pins. The sign-off command sets every port budget from the mean
+clock arrival at the block's registers. That mean is therefore the arrival that
+the chip's trees must balance against. The chip's tree should treat each clock pin
+of the block as a sink whose own insertion delay is that mean. The Liberty views
+also carry each tree as minimum and maximum clock tree path arcs of its clock
+pin.
+
+The table gives three arrivals from the clock port. The mean at the registers is
+the sign-off figure ``clock_arrival_CLOCK_func_CORNER_ns`` of run ``whole2``,
+averaged over the clock's registers. The register range and the latest sink come
+from the project's clock check (``scripts/clock_check.py``, ``build/checks/clock.json``)
+on the same layout. Its register range is taken midway between early and late
+arrival and leaves the memory clock pins out. Its latest sink is the late arrival,
+with the 5% derate, at the latest clock pin of the tree, memory pins included.
+That is the insertion delay that the specification limits to under 350 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - Corner
+     - Mean at registers (ps)
+     - Registers, earliest to latest (ps)
+     - Latest sink (ps)
    * - ``clk_core``
-     - 77.6 to 218.5
-     - 59.6 to 173.4
-     - 49.3 to 147.7
+     - SS
+     - 208.8
+     - 203.0 to 223.7
+     - 243.9
    * - ``clk_rxa``
-     - 107.1 to 131.0
-     - 81.6 to 103.6
-     - 66.8 to 87.7
+     - SS
+     - 135.8
+     - 129.1 to 142.4
+     - 154.5
    * - ``clk_rxb``
-     - 101.8 to 126.4
-     - 76.7 to 100.1
-     - 62.2 to 85.3
+     - SS
+     - 125.5
+     - 120.1 to 129.2
+     - 140.8
    * - ``clk_cfg``
-     - 59.9 to 65.8
-     - 47.1 to 52.2
-     - 39.3 to 43.9
+     - SS
+     - 81.8
+     - 80.4 to 82.3
+     - 89.1
+   * - ``clk_core``
+     - FF
+     - 126.9
+     - 120.8 to 140.0
+     - 151.8
+   * - ``clk_rxa``
+     - FF
+     - 81.6
+     - 75.0 to 87.9
+     - 95.0
+   * - ``clk_rxb``
+     - FF
+     - 75.2
+     - 69.3 to 81.8
+     - 88.7
+   * - ``clk_cfg``
+     - FF
+     - 48.4
+     - 46.8 to 49.3
+     - 53.2
+
+The same trees serve ``shift``, and sign-off finds the same arrivals in both modes.
+
+Scheduled offsets
+-----------------
+
+Three groups of memory clock pins are clocked ahead of the registers of their
+clock, to move time between the paths into a memory and the paths out of it. An
+offset is the mean arrival at the clock's registers less the arrival at the memory
+clock pin, midway between early and late, so a positive offset is early. Each must
+lie from 0 to 150 ps, and every one is early. The offset of every sink, the reason
+for each group and the slack on each side are in ``doc/offsets.rst``, which
+``make offsets`` writes from the routed layout.
+
+The offsets lie inside the block and need nothing from the chip. The port
+budgets do not depend on them, because no port path starts or ends at a memory.
+
+The offsets below come from the clock check on the ``whole2`` layout. They are
+estimates, because the slacks that they balance rest on the memories'
+typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Memory clock pins
+     - Clock
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+   * - ``lane_read``
+     - 16 ``rclk``
+     - ``clk_core``
+     - 54.0 to 91.4
+     - 24.2 to 48.1
+   * - ``lane_write``
+     - 8 ``wclk``
+     - ``clk_rxa``
+     - 26.4 to 37.2
+     - 11.6 to 23.3
+   * - ``lane_write``
+     - 8 ``wclk``
+     - ``clk_rxb``
+     - 21.2 to 38.3
+     - 6.9 to 25.7
+   * - ``schedule``
+     - 2 ``clk``
+     - ``clk_core``
+     - 104.3 to 106.4
+     - 61.5 to 63.8
+
+Ports and budgets
+-----------------
+
+Every port has a register beside its pins. Every port except the reset inputs is
+synchronous to the clock named for it in ``doc/interface.rst``, and the chip must
+drive and take each one in that clock's domain. The lane ports in particular are
+timed against the PHY word clock that arrives with them, not against
+``clk_core``.
+
+A budget is the time taken outside the block, counted from the clock edge at the
+mean arrival of that clock's registers. An input must arrive at its pin no later
+than its budget after that edge. An output is valid at its pin at least its budget
+before the next edge. The minimum delay on every port is 0, so hold on both sides
+is taken at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - west lanes
+     - ``rxa_word``, ``rxa_valid``
+     - ``clk_rxa``
+     - input 400 ps
+     - input 4 ns
+   * - west lanes
+     - ``rxb_word``, ``rxb_valid``
+     - ``clk_rxb``
+     - input 400 ps
+     - input 4 ns
+   * - east array
+     - ``east_data``, ``east_valid``, ``east_release``
+     - ``clk_core``
+     - output 550 ps
+     - output 4 ns
+   * - east array
+     - ``east_done``
+     - ``clk_core``
+     - input 500 ps
+     - input 4 ns
+   * - transmit block
+     - ``tx_arrive``, ``tx_parity``
+     - ``clk_core``
+     - output 450 ps
+     - output 4 ns
+   * - register port, DMA
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``dma_clr``
+     - ``clk_cfg``
+     - input 4 ns
+     - input 4 ns
+   * - register port, DMA
+     - ``cfg_ack``, ``cfg_rdata``, ``dma_breq``, ``dma_sreq``, ``dma_lsreq``
+     - ``clk_cfg``
+     - output 4 ns
+     - output 4 ns
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - the clock of the chain
+     - 40% of its period
+     - 40% of its period
+   * - resets
+     - ``rst_core_n``, ``rst_rxa_n``, ``rst_rxb_n``, ``rst_cfg_n``
+     - none
+     - no budget
+     - no budget
+
+For its own sign-off the block drives every input through a ``BUFx4_ASAP7_75t_R``
+and loads every output with 10 fF. The Liberty views leave the input drivers out.
+
+Port timing in run ``whole2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Where
+   * - worst output setup slack, ``func`` at SS
+     - 143.4 ps
+     - ``east_data[121]``
+   * - worst output hold slack, ``func`` at FF
+     - 54.9 ps
+     - ``east_data[432]``
+   * - worst hold slack of the block, at FF in both modes
+     - 6.3 ps
+     - from ``scan_in[3]`` to a lane receiver's scan input
+   * - port registers from the mean arrival, every clock and corner
+     - within 9.4 ps
+     - ``clk_rxa`` at SS
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_cfg`` with a 12-bit word address and 32-bit data, specified in
+``doc/interface.rst`` (Register port). It has 4 ns of the 10 ns period outside the
+block in each direction. The host's request, address and write data must
+therefore be stable at the pins no later than 4 ns after the ``clk_cfg`` edge, and
+the block's acknowledge and read data are valid at the pins no later than 6 ns
+after it. The block registers ``cfg_req`` on ``clk_cfg`` without a synchronizer,
+so the host side must run on ``clk_cfg`` or cross into it before the pins.
+
+An access to a core register takes 4 to 6 ``clk_cfg`` cycles and an access to the
+FIFO and DMA registers 2 cycles. A new request is taken only after ``cfg_req`` has
+been low in at least one cycle since the previous one was taken. The host must
+hold ``cfg_req`` low while it resets the block, because the register that holds
+this rule has no reset.
+
+DMA controller
+~~~~~~~~~~~~~~
+
+The latency results leave through a 16-entry FIFO that the chip's DMA controller
+drains. The block raises burst, single and last-single requests to one channel of
+the controller and takes the controller's clear, all on ``clk_cfg``. The hookup
+follows the peripheral request and clear signals described in *Integration of ARM
+PrimeCell PL081 DMA Controller*, in its passages on the DMA request and response
+signals and on clearing each request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block pin
+     - Direction
+     - Controller signal
+     - Use
+   * - ``dma_breq``
+     - out
+     - burst request (BREQ)
+     - Raised while more than a burst of words is left and the FIFO holds at least a burst.
+   * - ``dma_sreq``
+     - out
+     - single request (SREQ)
+     - Raised for one word while 2 to a burst of words are left.
+   * - ``dma_lsreq``
+     - out
+     - last single request (LSREQ)
+     - Raised for the last word of the transfer. Every transfer ends on exactly one.
+   * - none
+     -
+     - last burst request (LBREQ)
+     - Tied low, because the block never ends a transfer on a burst.
+   * - ``dma_clr``
+     - in
+     - clear (CLR) of the channel
+     - Drops the request that is high.
+
+The host writes the transfer length and the burst size into ``DMA_CTRL``. The
+block is therefore the flow controller of each transfer and marks its end. The
+controller's burst size must equal the burst in ``DMA_CTRL`` (1, 4, 8 or 16
+words), and each single request moves one 32-bit word. The block has no bus port
+of its own. The controller reads every word from ``FIFO_DATA`` (``0x060``) through
+the chip's path to the register port. The words left count down as they are read there. The
+request rules and an example are in ``doc/interface.rst`` (DMA requests).
+
+``dma_clr`` enters the request logic on ``clk_cfg`` without a synchronizer. A
+request drops in the cycle after ``dma_clr`` is sampled high, and no new request
+is raised while it is high. The clear must therefore be high at one rising edge
+of ``clk_cfg`` at least for each request, and a longer clear only delays the next
+request. If the controller runs on another clock, the chip must cross the requests
+into it and the clear into ``clk_cfg``. A reset of ``rst_cfg_n`` or ``rst_core_n``
+drops any request and stops the transfer. The host must then stop the controller's
+channel and start the transfer again on both sides.
 
 Resets
 ------
 
-Each domain has its own active-low reset input, ``rst_core_n``, ``rst_rxa_n``,
-``rst_rxb_n`` and ``rst_cfg_n``, on the edge of its clock. What a reset of each
-domain does is specified in ``doc/interface.rst``. The chip must observe these
-rules:
-
-- A reset input can be asserted at any time and in any order with the others. The
-  block synchronizes the release, and each side of a crossing leaves reset only
-  when every reset involved is high, so the order of release is free.
-- The clocks of the domains that a reset affects must run while it is asserted and
-  released, because assertion and release reach the logic through clocked flops.
-- The host must hold ``cfg_req`` low while it resets the block, because the
-  register that holds the request rule has no reset.
-- A glitch on a reset input resets its domain, so each input must come from a
-  register or another glitch-free source.
-- In ``shift`` mode (``scan_mode`` high) each reset input reaches the logic
-  directly, so the tester controls resets.
-
-Asynchronous interfaces
------------------------
-
-The four clocks have no phase relation in ``func``. The receive clocks share the
-core clock's reference, but the block treats them as asynchronous. Every crossing
-is closed inside the block, through a two-flop synchronizer, a held register with
-a synchronized toggle, or an asynchronous FIFO with Gray pointers. The constraints
-bound each crossing and each reset input with a maximum delay and cut its hold
-check.
+Each domain has its own active-low reset input, beside its clock port. Inside the
+block, seven reset synchronizers (``rtl/reset_sync.sv``) each take the AND of the
+raw inputs involved in their logic, clear two flops at once without a clock, and
+pass the result through two ordinary flops on their clock. A domain's logic
+therefore enters reset two edges after an input falls, and it leaves reset two to
+four edges after the last of its inputs rises. What a reset of each domain alone
+does is specified in ``doc/interface.rst`` (Resets).
 
 .. list-table::
    :header-rows: 1
 
-   * - From
-     - To
-     - Constraint
-   * - ``clk_rxa``, ``clk_rxb``
+   * - Logic
+     - Clock
+     - Leaves reset when these are all high
+   * - time base, barrier, crossbar, register file, load numbers
      - ``clk_core``
-     - maximum delay 1.0 ns without clock latency, no hold check
-   * - ``clk_core``
-     - ``clk_rxa``, ``clk_rxb``
-     - maximum delay 1.0 ns without clock latency, no hold check
-   * - ``clk_cfg``
+     - ``rst_core_n``
+   * - lane readers and core side of the group A (B) crossings
      - ``clk_core``
-     - maximum delay 1.0 ns without clock latency, no hold check
-   * - ``clk_core``
+     - ``rst_core_n``, ``rst_rxa_n`` (``rst_rxb_n``)
+   * - register port core side, FIFO write side, queue arbiter
+     - ``clk_core``
+     - ``rst_core_n``, ``rst_cfg_n``
+   * - receivers and receive time of group A (B)
+     - ``clk_rxa`` (``clk_rxb``)
+     - ``rst_core_n``, ``rst_rxa_n`` (``rst_rxb_n``)
+   * - register port cfg side, FIFO read side, DMA requests
      - ``clk_cfg``
-     - maximum delay 1.0 ns without clock latency, no hold check
+     - ``rst_core_n``, ``rst_cfg_n``
+
+The order of release is free. Because each side of a crossing leaves reset only
+when every input involved is high, any order of release leaves the two sides
+consistent. After ``rst_core_n`` is released both receive groups are reloaded, and
+after a group's reset its own group is reloaded. The chip must observe these
+rules:
+
+- A reset input can be asserted at any time and in any order with the others.
+- The clocks of every domain that an input affects must run while it is asserted
+  and while it is released, because both reach the logic through clocked flops.
+  ``rst_core_n`` affects all four clocks, and each other input affects its own
+  clock and ``clk_core``.
+- A glitch on a reset input resets its domain, so each input must come from a
+  register or another glitch-free source.
+- The host must hold ``cfg_req`` low while it resets the block (see Register port).
+- The reset inputs need no timing relation to any clock. The constraints bound
+  them inside the block.
+- In ``scan_mode`` each synchronizer passes its raw input past its two clearing
+  flops, and the tester controls every reset through the two ordinary flops.
+
+Constraints and exceptions
+--------------------------
+
+The written SDC files come from these sources in ``constraints/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``func.sdc``
+     - Clocks of the functional mode, uncertainties, case analysis, and the port budgets by interface. It sources the three files below.
+   * - ``shift.sdc``
+     - The 100 MHz shift clock on every clock port, uncertainties, case analysis, and the port budgets of shift. It sources the three files below.
+   * - ``common.sdc``
+     - Input drivers, output loads, 5% derates early and late on cells and nets, and 10% on the memories' cells.
+   * - ``scan_ports.sdc``
+     - Budgets of the scan ports, each against the clock that owns its chain.
+   * - ``crossings.sdc``
+     - Bounds on the clock crossings and the reset inputs.
+
+Every exception has a written reason beside it in its file. There are no
+multicycle paths, disabled arcs or clock groups, and no false path other than the
+hold cuts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - File, mode
+     - Commands
+     - What it is for
+   * - scan off
+     - ``func.sdc``, ``func``
+     - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - Shift is off in functional operation, the clock gates pass only their functional enable, and the reset synchronizers act.
+   * - scan on
+     - ``shift.sdc``, ``shift``
+     - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
+     - Every scan flop takes its scan input, the clock gates are held open, and the resets come from the tester.
+   * - receive groups to core
+     - ``crossings.sdc``, both
+     - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_rxa`` and ``clk_rxb`` to ``clk_core``
+     - The Gray write pointers and the acknowledge and result toggles enter synchronizers, and the latency results are held until their toggle has crossed. The bound keeps each word within one core period, and asynchronous clocks have no hold relation.
+   * - core to receive groups
+     - ``crossings.sdc``, both
+     - the same, from ``clk_core`` to ``clk_rxa`` and ``clk_rxb``
+     - ``local_time`` in Gray code and the load and training requests enter synchronizers, and the training mask is held until its request has crossed.
+   * - ``clk_cfg`` to core
+     - ``crossings.sdc``, both
+     - the same, from ``clk_cfg`` to ``clk_core``
+     - The FIFO read pointer in Gray code and the request level enter synchronizers, and the address and write data are held until the request has crossed.
+   * - core to ``clk_cfg``
+     - ``crossings.sdc``, both
+     - the same, from ``clk_core`` to ``clk_cfg``
+     - The FIFO write pointer in Gray code and the acknowledge level enter synchronizers, and the FIFO words and read data are held until then.
    * - reset inputs
-     - their reset synchronizers
-     - maximum delay 1.0 ns without clock latency, no hold check
+     - ``crossings.sdc``, both
+     - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from the four reset ports
+     - Each raw reset clears its synchronizers directly, and their own stages take up the release.
 
-The reset inputs have no port budget and need no timing relation to any clock.
-Every other port is synchronous to the clock named for it in
-``doc/interface.rst``, so the chip must drive and take each one in that clock's
-domain. The lane ports in particular are timed against the PHY word clock that
-arrives with them, not against ``clk_core``.
+Exceptions in run ``whole2``:
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
 
-The chip must meet the port budgets given in ``doc/plan.rst`` (Timing budgets,
-Ports). A budget is the time taken outside the block, measured from the clock edge
-at the block's registers, taken at the mean arrival of that clock's registers. An
-input must arrive at its pin no later than its budget after that edge. An output
-is valid at its pin at least its budget before the next edge. The minimum delay on
-every port is 0, so hold on both sides is taken at that edge. The views were made
-without input drivers, so the chip's own drivers and loads apply to them.
+   * - Figure
+     - Value
+   * - exceptions, both modes
+     - 14, each with a reason
+   * - endpoints that an exception covers
+     - 1,162
+   * - longest maximum delay
+     - 1.0 ns
 
 Scan
 ----
 
-The block has 16 scan chains, each within one clock domain. ``scan_en`` shifts,
-and ``scan_mode`` holds every clock gate open and passes the reset inputs straight
-to the logic. Both are low in ``func``. In ``shift`` every clock port carries the
-tester's 100 MHz clock, and the scan ports have 40% of its period outside the
-block. Every register is on a chain except the 14 flops with asynchronous clear in
-the seven reset synchronizers. No chain ends on the first stage of a synchronizer.
-The scan flops have an inverted output only, so the shifted data inverts at every
-flop.
+.. list-table::
+   :header-rows: 1
 
-The chains take the scan ports from west to east by their place, so the port of
-each domain's chains can change with the layout. The flow writes the chains, with
-every flop in shift order, to ``scan_chains.txt`` in its build folder. In the
-``phys1`` layout they are:
+   * - Use
+     - ``scan_mode``
+     - ``scan_en``
+     - Effect
+   * - functional
+     - low
+     - low
+     - Normal operation. ``scan_out`` shows the last flop of each chain and carries no meaning.
+   * - shift
+     - high
+     - high
+     - Every scan flop takes its scan input, every clock gate is held open, and the reset synchronizers pass the tester's resets.
+
+In ``shift`` every clock port carries the tester's clock, and the scan ports have
+the budgets given under Ports and budgets. The constraints have no capture
+mode, so a capture cycle (``scan_mode`` high and ``scan_en`` low) is not timed in
+the views.
+
+Each chain lies within one clock domain. Every register is on a chain except the
+14 flops with asynchronous clear in the seven reset synchronizers. The scan flops
+have an inverted output only. The shifted data therefore inverts at every flop,
+and a chain of odd length delivers its input inverted.
+
+The chains take the scan ports from west to east by the place of their flops, so
+the port of each domain's chains can change with the layout. The flow writes the
+chains, with every flop in shift order from ``scan_in``, to ``scan_chains.txt`` in
+its build folder. The table is counted from that file for the ``whole2`` layout.
+The inversion column comes from the project's scan shift simulation on the same
+layout (``build/checks/scan.json``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Chains, by ``scan_in`` and ``scan_out`` index
-     - Flops per chain
-   * - ``clk_rxa``
-     - 0, 3, 6
-     - 483 to 484
-   * - ``clk_rxb``
-     - 1, 2, 5
-     - 483 to 484
-   * - ``clk_core``
-     - 4, 8 to 15
-     - 597 to 598
-   * - ``clk_cfg``
-     - 7
+   * - Chain (``scan_in``, ``scan_out`` index)
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0
+     - ``clk_rxa``
+     - 483
+     - yes
+   * - 1
+     - ``clk_rxb``
+     - 483
+     - yes
+   * - 2
+     - ``clk_rxb``
+     - 484
+     - no
+   * - 3
+     - ``clk_rxa``
+     - 484
+     - no
+   * - 4
+     - ``clk_core``
+     - 597
+     - yes
+   * - 5
+     - ``clk_rxb``
+     - 483
+     - yes
+   * - 6
+     - ``clk_rxa``
+     - 483
+     - yes
+   * - 7
+     - ``clk_cfg``
      - 125
+     - yes
+   * - 8
+     - ``clk_core``
+     - 597
+     - yes
+   * - 9
+     - ``clk_core``
+     - 597
+     - yes
+   * - 10
+     - ``clk_core``
+     - 597
+     - yes
+   * - 11
+     - ``clk_core``
+     - 598
+     - no
+   * - 12
+     - ``clk_core``
+     - 597
+     - yes
+   * - 13
+     - ``clk_core``
+     - 597
+     - yes
+   * - 14
+     - ``clk_core``
+     - 597
+     - yes
+   * - 15
+     - ``clk_core``
+     - 597
+     - yes
+   * - all 16
+     -
+     - 8,399
+     -
 
 Memory views
 ------------
@@ -251,12 +964,14 @@ Memory views
 Both memory macros, ``fakeregfile_128x64`` and ``fakeram7_256x32``, have only a
 typical timing view. The block derates their cell delays by 10%, late and early,
 so the 218 ps access is taken as 240 ps. Every figure that rests on a path through
-a memory, including the slacks in ``doc/offsets.rst``, is an estimate. The block's
-own timing views are less affected, because every port has a register beside its
-pins and no port path passes through a memory. The kit's model of the register
-file has the wrong ports, so a simulation of the netlist needs the project's
-model, ``rtl/macros/fakeregfile_128x64.sv``. Sign-off takes both memories as black
-boxes with their LEF pins in DRC and LVS.
+a memory is an estimate, and so are the scheduled offsets. The block's own timing
+views are less affected, because every port has a register beside its pins and no
+port path passes through a memory.
+
+The kit's model of the register file has the wrong ports, so a simulation of the
+netlist needs the project's model, ``rtl/macros/fakeregfile_128x64.sv``. Sign-off
+takes both memories as black boxes with their LEF pins in DRC and LVS, and the
+chip's own checks must use their real layout once it is merged.
 
 Open items
 ----------
