@@ -83,7 +83,8 @@
       "+test=errors",
       "+test=resets",
       "+test=sweep",
-      "+test=realign"
+      "+test=realign",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

@@ -510,3 +510,68 @@ While a domain behind a port is in reset, the port takes nothing. ``cfg_ack``
 and the DMA requests fall within three ``clk_cfg`` edges after ``rst_cfg_n`` or
 ``rst_core_n`` falls, and stay low while either holds the port in reset. Lane words are ignored while their group is in reset, and
 ``east_done`` is ignored while the core is in reset.
+
+Testbench runs
+--------------
+
+The testbench selects one run with ``+test=NAME``. The table names the run that
+drives each collision and bound of this page and checks its outcome. Three
+collisions are not yet driven by any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+   * - Slot timing, ``local_time`` exactly ``T + TARGET + 4``
+     - every run
+   * - Read window, ``d`` = 120 in window and 121 out, lower end at ``d`` = 1
+     - ``window``
+   * - ``ERROR_COUNT`` saturation of both fields
+     - ``window``
+   * - ``L`` held at 255, result and ``DELAY`` range 12 to 116
+     - ``errors``, ``sweep``
+   * - Credit held at a bound
+     - ``barrier``
+   * - Transfer length above 2,047 words
+     - ``dma``
+   * - ``XBAR_SELECT`` written while its slot carries traffic
+     - ``registers``
+   * - ``DELAY`` written with a new value while the lane is aligned
+     - ``registers``
+   * - ``DELAY`` written while a reload of its group is pending
+     - ``errors``
+   * - ``SCHEDULE`` or ``SCHED_LENGTH`` written while a swap is armed
+     - ``schedule``
+   * - ``SWAP_AT`` or ``HALT_AT`` naming a passed repetition, or written while idle
+     - ``schedule``
+   * - Swap and halt armed for the same repetition
+     - ``schedule``
+   * - Start, or clear credits, while running
+     - ``schedule``
+   * - Arrive word and release in one cycle
+     - ``barrier``
+   * - ``FORCE_ARRIVE`` bit and arrive word in one cycle
+     - ``barrier``
+   * - Clear credits and an arrive word in one cycle
+     - none
+   * - ``SCHEDULE`` read in the cycle of a swap
+     - none
+   * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
+     - ``schedule``
+   * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
+     - none
+   * - FIFO push and pop in one cycle
+     - ``dma``
+   * - FIFO full when a result is ready
+     - ``dma``
+   * - ``dma_clr`` in the cycle a new result enters the FIFO
+     - ``dma``
+   * - Two training requests for one lane before its result is queued
+     - ``dma``
+   * - Register access in flight when ``rst_core_n`` or ``rst_cfg_n`` asserts
+     - ``resets``
+   * - Request raised in the first ``clk_cfg`` cycle after a reset ends
+     - ``resets``
+   * - Each reset alone, in mid-traffic
+     - ``resets``, ``realign``

@@ -1,5 +1,5 @@
 BENCH_DIR := build/tb
-BENCH_TESTS := workload barrier schedule dma registers errors resets sweep realign
+BENCH_TESTS := workload barrier schedule dma registers errors resets sweep realign window
 BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv))
 
 # stand-ins for kit cells in our own runs; sign-off supplies its own models

@@ -59,6 +59,9 @@ module link_sync_tb;
   // cycles for a reset or reload to reach the slots
   localparam int GRACE = 14;
 
+  // receive and core edges in one clk_cfg period
+  localparam int CFG_RATIO = 10;
+
   // clocks and resets
 
   real period_ns = 1.0;
@@ -238,6 +241,8 @@ module link_sync_tb;
   int          stream_last = 0;
   int          vector_index [LANES] = '{default: '0};
   int          single_train_edge [LANES] = '{default: -1};
+  logic [23:0] arrive_at_time [LANES] = '{default: '0};
+  bit          arrive_at_on [LANES] = '{default: '0};
   logic [63:0] crc_vectors [0:63];
   int          vector_count = 0;
 
@@ -272,6 +277,10 @@ module link_sync_tb;
           arrive_pending[lane] = 1'b0;
           arrive_sent[lane] = 1'b1;
           arrive_sent_time[lane] = now;
+        end else if (arrive_at_on[lane] && now == arrive_at_time[lane]) begin
+          arrive = 1'b1;
+          parity = 1'b0;
+          arrive_at_on[lane] = 1'b0;
         end else if (stream_on && stream_hit(lane, now)) begin
           arrive = 1'b1;
           arrive_count[lane]++;
@@ -351,6 +360,9 @@ module link_sync_tb;
   logic [23:0] anchor_low = '0;
   logic [23:0] anchor_high = '0;
   logic [23:0] offset_guess = '0;
+  bit          time_exact = 0;
+  logic [23:0] time_expected = '0;
+  int          time_read_delay = -1;
   bit          counting = 0;
   longint      valid_words = 0;
   int          first_valid [LANES] = '{default: '0};
@@ -408,6 +420,9 @@ module link_sync_tb;
     if (24'(offset - anchor_low) > 24'(anchor_high - anchor_low))
       fail($sformatf("slot timing: lane %0d word of sender time %0d implies local_time offset %0d outside %0d..%0d",
                      lane, word[23:0], $signed(offset), $signed(anchor_low), $signed(anchor_high)));
+    if (time_exact && offset !== time_expected)
+      fail($sformatf("slot timing: lane %0d word of sender time %0d and TARGET %0d left with local_time %0d, not T + TARGET + 4",
+                     lane, word[23:0], eff_target[lane], 24'(at) + time_expected));
     time_offset = offset;
     offset_guess = offset;
     time_locked = 1'b1;
@@ -481,6 +496,52 @@ module link_sync_tb;
     endcase
   endtask
 
+  // slot watch across a change of source
+
+  bit          watch_on [LANES] = '{default: '0};
+  logic [3:0]  watch_lane [LANES][2];
+  logic [7:0]  watch_target [LANES][2];
+  int          watch_words [LANES][2];
+  int          watch_switch [LANES] = '{default: '0};
+
+  task automatic watch_slot(int slot, int at);
+    logic [63:0] word = east_data[64*slot +: 64];
+    bit from_old = word[56] === 1'b1 && judge_at(watch_lane[slot][0], at, word, watch_target[slot][0]) == 2;
+    bit from_new = word[56] === 1'b1 && judge_at(watch_lane[slot][1], at, word, watch_target[slot][1]) == 2;
+    if (from_new) begin
+      if (watch_words[slot][1] == 0)
+        watch_switch[slot] = at;
+      watch_words[slot][1]++;
+    end else if (from_old && watch_words[slot][1] == 0) begin
+      watch_words[slot][0]++;
+    end else if (from_old) begin
+      fail($sformatf("slot %0d: word of the old source at cycle %0d after the new source began at %0d",
+                     slot, at, watch_switch[slot]));
+    end else begin
+      fail($sformatf("slot %0d: word %h is not a valid word of lane %0d with target %0d nor of lane %0d with target %0d",
+                     slot, word, watch_lane[slot][0], watch_target[slot][0], watch_lane[slot][1], watch_target[slot][1]));
+    end
+  endtask
+
+  task automatic start_watch(int slot, int old_lane, int new_lane, int new_target);
+    watch_lane[slot][0] = 4'(old_lane);
+    watch_target[slot][0] = eff_target[old_lane];
+    watch_lane[slot][1] = 4'(new_lane);
+    watch_target[slot][1] = 8'(new_target);
+    watch_words[slot][0] = 0;
+    watch_words[slot][1] = 0;
+    watch_on[slot] = 1'b1;
+  endtask
+
+  task automatic stop_watch(int slot, string what);
+    watch_on[slot] = 1'b0;
+    if (watch_words[slot][1] == 0)
+      fail($sformatf("slot %0d: no word of the new source after %s", slot, what));
+    else if (verbose)
+      note($sformatf("slot %0d: %s took effect at cycle %0d after %0d old words", slot, what, watch_switch[slot],
+                     watch_words[slot][0]));
+  endtask
+
   task automatic lane_off(int lane, int grace = GRACE);
     lane_state[lane] = LANE_OFF;
     lane_loose_until[lane] = cycle + grace;
@@ -513,8 +574,11 @@ module link_sync_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     if (monitor_on) begin
-      for (int slot = 0; slot < LANES; slot++)
+      for (int slot = 0; slot < LANES; slot++) begin
         check_slot(slot, cycle);
+        if (watch_on[slot])
+          watch_slot(slot, cycle);
+      end
       if (east_release === 1'b1) begin
         if (release_last == cycle - 1)
           fail("east_release high in two successive cycles");
@@ -1212,6 +1276,7 @@ module link_sync_tb;
     cfg_up_edge = cfg_cycle;
     repeat (4) cfg_step();
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_time_read("after power-up");
   endtask
 
   task automatic core_released();
@@ -1222,6 +1287,11 @@ module link_sync_tb;
     anchor_low = -24'(released + 8);
     anchor_high = -24'(released);
     offset_guess = -24'(released + 4);
+
+    // every release is placed clear of the core edges, so the four reset flops let local_time count from 0
+    // at the fourth edge after it
+    time_exact = 1'b1;
+    time_expected = -24'(released + 4);
     load_number[0] = 8'd1;
     load_number[1] = 8'd1;
     group_sum_valid[0] = 1'b0;
@@ -1586,6 +1656,105 @@ module link_sync_tb;
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
 
     test_disabled_arrive();
+    arrivals_in_one_cycle(landing);
+  endtask
+
+  task automatic plan_arrive(int slot, int leave);
+    // one arrive word of parity 0 that leaves on east_data in cycle 'leave'
+    int lane = slot_lane[slot];
+    logic [23:0] sender = 24'(leave) + time_offset - 24'(eff_target[lane]) - 24'd4;
+    if (lane_state[lane] != LANE_FIRM || 24'(sender - sender_time[lane]) > 24'd10000)
+      fail($sformatf("arrive word for slot %0d at cycle %0d cannot be sent", slot, leave));
+    arrive_at_time[lane] = sender;
+    arrive_at_on[lane] = 1'b1;
+  endtask
+
+  task automatic arrive_with_release(int slot, int offset);
+    // the barrier takes an arrive word from the slot register, a cycle before east_data, so a word leaving at
+    // D + 2 counts with a done pulse driven at D, and a word leaving at D + 3 with the release that pulse completes
+    int first;
+    int drive;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_BARRIER_ERRORS, 32'hFFFF_FFFF);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    first = release_count;
+    drive = cycle + 150;
+    plan_arrive(slot, drive + 3 + offset);
+    while (cycle < drive)
+      core_step();
+    east_done <= 16'h0001;
+    core_step();
+    east_done <= 16'h0000;
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases for one done pulse of cluster 0", release_count - first));
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+
+    // the slot's credit is back at zero, so a step on the slot alone waits for one more arrival
+    reg_write(REG_SCHEDULE + 0, 32'(1) << slot);
+    reg_write(REG_SCHED_LENGTH, 0);
+    first = release_count;
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (20) core_step();
+    reg_expect(REG_WAIT_FLAGS, 32'(1) << slot, 32'hFFFF_FFFF,
+               $sformatf("after an arrive word %0d cycles from a release", offset));
+    reg_write(REG_FORCE_ARRIVE, 32'(1) << slot);
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("slot %0d: %0d releases on one arrival after an arrive word %0d cycles from a release, expected 1",
+                     slot, release_count - first, offset));
+    reg_expect(REG_BARRIER_ERRORS, 32'h0, 32'(1) << slot, "parity of an arrive word beside a release");
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+  endtask
+
+  task automatic force_with_arrive(int slot, int offset, int landing, output bit parity_late);
+    // FORCE_ARRIVE counts with a done pulse driven landing - 2 cycles after its request, so with an arrive word
+    // leaving landing cycles after it
+    logic [31:0] errors;
+    int request;
+    int first;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_BARRIER_ERRORS, 32'hFFFF_FFFF);
+    reg_write(REG_SCHEDULE + 0, 32'(1) << slot);
+    reg_write(REG_SCHED_LENGTH, 0);
+    cfg_step();
+    request = cycle + CFG_RATIO * 12;
+    plan_arrive(slot, request + landing + offset);
+    repeat (11) cfg_step();
+    reg_write(REG_FORCE_ARRIVE, 32'(1) << slot);
+    if (request_cycle != request)
+      fail($sformatf("FORCE_ARRIVE raised in cycle %0d, not %0d", request_cycle, request));
+    while (cycle < request + landing + 10)
+      core_step();
+
+    // after the clear both arrivals leave a credit of two, and only an arrive word after the forced one sees odd
+    reg_read(REG_BARRIER_ERRORS, errors);
+    parity_late = errors[slot];
+    first = release_count;
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (30) core_step();
+    if (release_count - first != 2)
+      fail($sformatf("slot %0d: %0d releases after a forced arrival and an arrive word %0d cycles apart, expected 2",
+                     slot, release_count - first, offset));
+    reg_expect(REG_WAIT_FLAGS, 32'(1) << slot, 32'hFFFF_FFFF, "after two arrivals were used");
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+  endtask
+
+  task automatic arrivals_in_one_cycle(int landing);
+    bit parity_late;
+    for (int offset = -2; offset <= 2; offset++)
+      arrive_with_release(9, offset);
+
+    // the parity check sees the credit before the cycle, which places the forced arrival on offset 0
+    for (int offset = -2; offset <= 2; offset++) begin
+      force_with_arrive(9, offset, landing, parity_late);
+      if (parity_late !== (offset > 0))
+        fail($sformatf("arrive word %0d cycles from a forced arrival: parity error %b", offset, parity_late));
+    end
   endtask
 
   task automatic send_arrives(logic [15:0] slots, bit parity);
@@ -1728,6 +1897,109 @@ module link_sync_tb;
     reg_expect(REG_BARRIER_STATUS, 32'h0, 32'h0000_000D, "after the halt");
     reg_expect(REG_RELEASE_COUNT, word + 32'd512, 32'hFFFF_FFFF, "after two repetitions");
     reg_expect(REG_CREDIT_OVERFLOW, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "after 512 releases without arrivals");
+
+    schedule_against_swap();
+  endtask
+
+  task automatic arm_swap(output bit bank);
+    // bank 'bank' runs one step waiting for cluster 0, the other holds one step waiting for cluster 1
+    logic [31:0] status;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_BARRIER_ERRORS, 32'hFFFF_FFFF);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    reg_write(REG_SCHEDULE + 0, 32'h0002_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_SWAP_AT, 0);
+    reg_read(REG_BARRIER_STATUS, status);
+    bank = status[1];
+    if (status[3:0] !== {2'b01, bank, 1'b1})
+      fail($sformatf("BARRIER_STATUS %h with a swap armed at repetition 0", status));
+  endtask
+
+  task automatic schedule_write_at_swap(int port_delay, int offset, output bit accepted);
+    // the done pulse that ends repetition 0, and so swaps, is placed against the write's arrival at the core
+    logic [31:0] status;
+    logic [31:0] errors;
+    logic [31:0] word;
+    bit bank;
+    int first;
+    int drive;
+    arm_swap(bank);
+    first = release_count;
+    fork
+      reg_write(REG_SCHEDULE + 0, 32'h0004_0000);
+      begin
+        @(request_raised);
+        drive = request_cycle + port_delay + offset;
+        while (cycle < drive)
+          core_step();
+        east_done <= 16'h0001;
+        core_step();
+        east_done <= 16'h0000;
+      end
+    join
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases for the done pulse that ends repetition 0", release_count - first));
+    reg_expect(REG_BARRIER_STATUS, {28'h0, 2'b00, !bank, 1'b1}, 32'h0000_000F, "after the swap");
+
+    // the bank swapped in keeps its word, and the write is refused or lands in the bank just left
+    reg_expect(REG_WAIT_FLAGS, 32'h0002_0000, 32'hFFFF_FFFF, "of the bank swapped in");
+    reg_read(REG_BARRIER_ERRORS, errors);
+    reg_read(REG_SCHEDULE + 0, word);
+    accepted = word === 32'h0004_0000;
+    if (errors[17] === 1'b1 && word !== 32'h0001_0000 || errors[17] !== 1'b1 && !accepted)
+      fail($sformatf("schedule write %0d cycles against a swap: BARRIER_ERRORS %h, inactive step 0 %h",
+                     offset, errors, word));
+    if (verbose)
+      note($sformatf("schedule write with the done pulse %0d cycles from its arrival: %s", offset,
+                     accepted ? "accepted" : "refused"));
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+  endtask
+
+  task automatic schedule_against_swap();
+    int port_delay;
+    bit bank;
+    bit accepted;
+    int refused_first = 99;
+    int accepted_last = -99;
+    measure_port_delay(port_delay);
+
+    // writes refused while a swap is armed
+    arm_swap(bank);
+    reg_write(REG_SCHEDULE + 0, 32'h0008_0000);
+    reg_write(REG_SCHED_LENGTH, 5);
+    reg_expect(REG_BARRIER_ERRORS, 32'h0002_0000, 32'h0007_0000, "after schedule writes with a swap armed");
+    reg_expect(REG_SCHEDULE + 0, 32'h0002_0000, 32'hFFFF_FFFF, "refused with a swap armed");
+    reg_expect(REG_SCHED_LENGTH, 32'h0, 32'h0000_00FF, "refused with a swap armed");
+    reg_expect(REG_WAIT_FLAGS, 32'h0001_0000, 32'hFFFF_FFFF, "of the active bank with a swap armed");
+
+    // a second SWAP_AT replaces the armed repetition
+    reg_write(REG_SWAP_AT, 1);
+    reg_expect(REG_SWAP_AT, 32'd1, 32'h0000_FFFF, "after a second SWAP_AT");
+    pulse_done(16'h0001);
+    repeat (10) core_step();
+    reg_expect(REG_BARRIER_STATUS, {16'd1, 8'd0, 4'h0, 2'b01, bank, 1'b1}, 32'hFFFF_FF0F, "at the end of repetition 0");
+    pulse_done(16'h0001);
+    repeat (10) core_step();
+    reg_expect(REG_BARRIER_STATUS, {16'd2, 8'd0, 4'h0, 2'b00, !bank, 1'b1}, 32'hFFFF_FF0F, "at the end of repetition 1");
+    reg_expect(REG_BARRIER_ERRORS, 32'h0002_0000, 32'h0007_0000, "after a second SWAP_AT");
+
+    // the same write placed around the swap
+    for (int offset = -6; offset <= 2; offset++) begin
+      schedule_write_at_swap(port_delay, offset, accepted);
+      if (accepted)
+        accepted_last = offset;
+      else if (refused_first == 99)
+        refused_first = offset;
+    end
+    if (refused_first == 99 || accepted_last == -99)
+      fail("the schedule writes did not straddle the swap");
+    else if (accepted_last > refused_first)
+      fail($sformatf("schedule write accepted at offset %0d after one refused at %0d", accepted_last, refused_first));
   endtask
 
   task automatic test_dma();
@@ -1876,6 +2148,188 @@ module link_sync_tb;
 
     long_transfers();
     waiting_results();
+    fifo_collisions();
+  endtask
+
+  // FIFO pushes placed on a chosen clk_cfg edge
+
+  int push_lead = 0;
+
+  task automatic arm_lane(int lane);
+    send_mode[lane] = SEND_DATA;
+    expect_results(16'(1) << lane);
+    reg_write(REG_TRAIN, 32'(1) << lane);
+    repeat (100) core_step();
+  endtask
+
+  task automatic queue_result(int lane);
+    send_mode[lane] = SEND_TRAIN;
+    expect_results(16'(1) << lane);
+    reg_write(REG_TRAIN, 32'(1) << lane);
+    repeat (300) core_step();
+    send_mode[lane] = SEND_DATA;
+  endtask
+
+  task automatic place_training(int lane, int edges);
+    // called just after a clk_cfg edge; the clocks repeat every clk_cfg period, so the push lands a fixed number
+    // of receive edges after the training word
+    single_train_edge[lane] = rx_edges[0] + CFG_RATIO * (edges + 1) - push_lead;
+    if (single_train_edge[lane] <= rx_edges[0] + 2)
+      fail($sformatf("training word for a push %0d clk_cfg edges ahead is already due", edges));
+  endtask
+
+  task automatic take_word();
+    logic [31:0] word;
+    reg_read(REG_FIFO_DATA, word);
+    check_result(word);
+    dma_clr <= 1'b1;
+    cfg_step();
+    dma_clr <= 1'b0;
+  endtask
+
+  task automatic calibrate_push(int lane);
+    // a request rises at the first decision that counts the entry, one edge after the push
+    int waited = 0;
+    arm_lane(lane);
+    dma_expect.delete();
+    dma_expect.push_back(REQUEST_LAST);
+    reg_write(REG_DMA_CTRL, {4'h0, 12'd1, 16'h0});
+    single_train_edge[lane] = rx_edges[0] + 20;
+    while (dma_lsreq !== 1'b1 && waited < 100) begin
+      cfg_step();
+      waited++;
+    end
+    push_lead = rx_edges[0] - single_train_edge[lane];
+    single_train_edge[lane] = -1;
+    if (dma_lsreq !== 1'b1)
+      fail("no last-single request for a transfer of one word with one result");
+    else if (verbose)
+      note($sformatf("a result reaches the FIFO read side %0d receive edges after its training word", push_lead));
+    take_word();
+  endtask
+
+  task automatic pop_at_push(bit older, int late);
+    // a FIFO_DATA read whose data is taken at the edge of a push (late 0) or one edge after it (late 1)
+    logic [31:0] word;
+    int edges = 0;
+    if (older)
+      queue_result(1);
+    arm_lane(2);
+    while (port_busy || queued_addr.size() > 0)
+      cfg_step();
+    port_busy = 1'b1;
+    cfg_step();
+    place_training(2, 12);
+    repeat (9 + late) cfg_step();
+    cfg_write <= 1'b0;
+    cfg_addr <= REG_FIFO_DATA;
+    cfg_req <= 1'b1;
+    do begin
+      cfg_step();
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 10);
+    word = cfg_rdata;
+    cfg_req <= 1'b0;
+    repeat (3) cfg_step();
+    port_busy = 1'b0;
+    -> port_kick;
+    single_train_edge[2] = -1;
+    if (edges != 3)
+      fail($sformatf("FIFO_DATA acknowledged %0d clk_cfg cycles after the request, not 2", edges - 1));
+
+    if (older) begin
+      if (word[19:16] !== 4'd1)
+        fail($sformatf("read in the cycle of a push took %h, not the oldest entry (lane 1)", word));
+      check_result(word);
+      reg_expect(REG_FIFO_STATUS, 32'd1, 32'h0000_011F, "after a push and a pop in one cycle");
+    end else if (late == 0) begin
+      if (word !== 32'h0)
+        fail($sformatf("read of an empty FIFO in the cycle of a push took %h", word));
+      reg_expect(REG_FIFO_STATUS, 32'h101, 32'h0000_011F, "after a read of an empty FIFO in the cycle of a push");
+      reg_write(REG_FIFO_STATUS, 32'h100);
+    end else begin
+      if (word[19:16] !== 4'd2)
+        fail($sformatf("read one cycle after a push into an empty FIFO took %h, not the pushed entry", word));
+      check_result(word);
+    end
+    if (older || late == 0) begin
+      reg_read(REG_FIFO_DATA, word);
+      if (word[19:16] !== 4'd2)
+        fail($sformatf("entry pushed in the cycle of a pop reads %h", word));
+      check_result(word);
+    end
+    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "drained after a push and a pop");
+  endtask
+
+  task automatic clear_at_push();
+    // dma_clr in the cycle that a new entry is pushed drops the request, and the entry counts at the next decision
+    logic [31:0] word;
+    int waited = 0;
+    queue_result(1);
+    arm_lane(2);
+    dma_expect.delete();
+    dma_expect.push_back(REQUEST_BURST);
+    dma_expect.push_back(REQUEST_LAST);
+    reg_write(REG_DMA_CTRL, {4'h0, 12'd2, 16'h0});
+    while (dma_breq !== 1'b1 && waited < 20) begin
+      cfg_step();
+      waited++;
+    end
+    reg_read(REG_FIFO_DATA, word);
+    check_result(word);
+    if (dma_breq !== 1'b1)
+      fail("burst request dropped without dma_clr");
+    place_training(2, 12);
+    repeat (11) cfg_step();
+    dma_clr <= 1'b1;
+    cfg_step();
+    dma_clr <= 1'b0;
+    if ({dma_lsreq, dma_sreq, dma_breq} !== 3'b000)
+      fail("DMA request still high after a dma_clr in the cycle of a push");
+    cfg_step();
+    if (dma_lsreq !== 1'b1)
+      fail("the entry pushed in the cycle of dma_clr raised no last-single request at the next decision");
+    single_train_edge[2] = -1;
+    take_word();
+    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "after dma_clr met a push");
+    reg_expect(REG_DMA_CTRL, 32'h0, 32'h8FFF_0000, "after dma_clr met a push");
+  endtask
+
+  task automatic clear_idle_at_push(int late);
+    // with no request high, dma_clr at the push (late 0) or at the first decision that counts it (late 1)
+    // holds the request back to the first decision after the clear
+    arm_lane(2);
+    dma_expect.delete();
+    dma_expect.push_back(REQUEST_LAST);
+    reg_write(REG_DMA_CTRL, {4'h0, 12'd1, 16'h0});
+    place_training(2, 12);
+    repeat (11 + late) cfg_step();
+    dma_clr <= 1'b1;
+    cfg_step();
+    dma_clr <= 1'b0;
+    if ({dma_lsreq, dma_sreq, dma_breq} !== 3'b000)
+      fail($sformatf("DMA request raised in a cycle of dma_clr, %0d edges after a push", late));
+    cfg_step();
+    if (dma_lsreq !== 1'b1)
+      fail($sformatf("no last-single request at the decision after a dma_clr %0d edges after a push", late));
+    single_train_edge[2] = -1;
+    take_word();
+    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "after dma_clr met a push with no request high");
+  endtask
+
+  task automatic fifo_collisions();
+    dma_serve = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      send_mode[lane] = SEND_DATA;
+    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "before the push collisions");
+    calibrate_push(2);
+    pop_at_push(1'b0, 1);
+    pop_at_push(1'b0, 0);
+    pop_at_push(1'b1, 0);
+    clear_at_push();
+    clear_idle_at_push(0);
+    clear_idle_at_push(1);
+    check_results_done(16'h0006);
   endtask
 
   task automatic long_transfers();
@@ -1955,6 +2409,7 @@ module link_sync_tb;
 
   task automatic write_time(logic [23:0] value);
     int requested = cycle;
+    logic [31:0] word;
     reload_group(0);
     reload_group(1);
     reg_write(REG_TIME, {8'h0, value});
@@ -1962,8 +2417,34 @@ module link_sync_tb;
     anchor_low = value - 24'(cycle);
     anchor_high = value - 24'(requested);
     offset_guess = value - 24'(requested + 10);
+
+    // the new time is known exactly from a read, whose sampling delay was measured after the reset
+    reg_read(REG_TIME, word);
+    time_expected = word[23:0] - 24'(request_cycle + time_read_delay);
+    time_exact = time_read_delay >= 0;
+    if (24'(word[23:0] - value) > 24'd200)
+      fail($sformatf("TIME reads %h after a write of %h", word[23:0], value));
     repeat (GRACE) core_step();
     time_locked = 1'b0;
+  endtask
+
+  task automatic check_time_read(string what);
+    // local_time counts every core cycle, so every TIME read samples it a fixed number of cycles after its request
+    logic [31:0] word;
+    int sampled;
+    int delay;
+    reg_read(REG_TIME, word);
+    sampled = int'(24'(word[23:0] - time_expected));
+    delay = sampled - request_cycle;
+    if (time_read_delay < 0) begin
+      // an access takes 4 to 6 clk_cfg cycles, so the sample lies within 60 core cycles of the request
+      if (delay < 0 || delay > 60)
+        fail($sformatf("TIME %0d read %0d cycles after its request %s, expected 0 to 60", word[23:0], delay, what));
+      time_read_delay = delay;
+    end else if (delay != time_read_delay) begin
+      fail($sformatf("TIME %0d read %s implies a sample %0d cycles after the request, earlier reads %0d",
+                     word[23:0], what, delay, time_read_delay));
+    end
   endtask
 
   task automatic check_group_status(bit settled = 1'b1);
@@ -2029,6 +2510,7 @@ module link_sync_tb;
     reg_read(REG_TIME, word);
     if (24'(word[23:0] - (24'(cycle) + offset_guess) + 24'd100) > 24'd110)
       fail($sformatf("TIME reads %0d at cycle %0d after reset", word[23:0], cycle));
+    check_time_read("before a time write");
 
     // unused addresses
     foreach (unused[i]) begin
@@ -2095,11 +2577,17 @@ module link_sync_tb;
     check_group_status();
 
     // select changes under traffic
-    for (int slot = 0; slot < 4; slot++)
+    for (int slot = 0; slot < 4; slot++) begin
+      start_watch(slot, slot_lane[slot], slot_lane[slot ^ 1], eff_target[slot_lane[slot ^ 1]]);
       write_select(slot, slot_lane[slot ^ 1]);
+    end
     repeat (100) core_step();
+    for (int slot = 0; slot < 4; slot++)
+      stop_watch(slot, "a select write");
+    start_watch(7, slot_lane[7], slot_lane[7] ^ 4'h8, eff_target[slot_lane[7] ^ 4'h8]);
     write_select(7, slot_lane[7] ^ 4'h8);
     repeat (300) core_step();
+    stop_watch(7, "a select write to the other group");
 
     // slots moved between disabled lanes keep their words
     begin
@@ -2117,13 +2605,23 @@ module link_sync_tb;
       wait_aligned(16'hFFFF);
     end
 
-    // delay change while aligned
+    // delay changes while aligned, five words repeated and then skipped
     begin
       int lane = slot_lane[10];
-      write_delay(lane, {result[lane][31:8], result[lane][7:0] + 8'd5});
-      repeat (200) core_step();
-      if (lane_state[lane] != LANE_FIRM)
-        fail($sformatf("lane %0d not back in its slot after a new delay", lane));
+      logic [7:0] delays [2];
+      delays[0] = result[lane][7:0] + 8'd5;
+      delays[1] = result[lane][7:0];
+      foreach (delays[i]) begin
+        start_watch(10, lane, lane, result[lane][15:8] + delays[i]);
+        write_delay(lane, {result[lane][31:8], delays[i]});
+        repeat (200) core_step();
+        stop_watch(10, $sformatf("a delay write of %0d", delays[i]));
+        if (lane_state[lane] != LANE_FIRM)
+          fail($sformatf("lane %0d not back in its slot after a new delay", lane));
+      end
+      reg_expect(REG_LANE_STATUS, 32'(1) << lane, 32'(1) << lane, "after two delay writes under traffic");
+      reg_expect(REG_LANE_ERRORS, 32'h0, 32'(1) << lane, "after two delay writes under traffic");
+      reg_expect(REG_ERROR_COUNT + 12'(lane), 32'h0, 32'hFFFF_FFFF, "after two delay writes under traffic");
     end
 
     // realign one group: the other runs on
@@ -2409,6 +2907,121 @@ module link_sync_tb;
     reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_FFFF, "cleared after the window test");
   endtask
 
+  // read window ends and error count saturation
+
+  task automatic slip_group(int group, int slip);
+    rx_slip[group] = slip;
+    while (rx_slip[group] != 0)
+      core_step();
+  endtask
+
+  task automatic count_step(int lane, int field, string what);
+    // a field that counts every core cycle rises by exactly the cycles between two reads
+    logic [31:0] word;
+    int first_count;
+    int first_request;
+    reg_read(REG_ERROR_COUNT + 12'(lane), word);
+    first_count = field == 0 ? word[15:0] : word[31:16];
+    first_request = request_cycle;
+    repeat (57) core_step();
+    reg_read(REG_ERROR_COUNT + 12'(lane), word);
+    if ((field == 0 ? word[15:0] : word[31:16]) - first_count != request_cycle - first_request)
+      fail($sformatf("lane %0d %s: ERROR_COUNT %h after %0d, then %0d cycles apart", lane, what, word, first_count,
+                     request_cycle - first_request));
+  endtask
+
+  task automatic test_window();
+    // lanes 0, 1, 4 and 5 at delay 12, lanes 2 and 6 at 116, lanes 3 and 7 between
+    logic [15:0] group_lanes = 16'h00FF;
+    logic [15:0] short_lanes = 16'h0033;
+    logic [15:0] long_lanes = 16'h0044;
+    logic [31:0] word;
+    int dropped = 0;
+    int corrupt_from;
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      set_latency(lane, 30 + lane);
+    write_enable(group_lanes);
+    train(group_lanes);
+    set_delays(group_lanes);
+
+    // lower end, one dropped receive edge at a time
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      lane_loose_until[lane] = cycle + 100000;
+    reg_write(REG_LANE_ERRORS, 32'h0000_FFFF);
+    do begin
+      slip_group(0, 1);
+      dropped++;
+      repeat (20) core_step();
+      reg_read(REG_LANE_ERRORS, word);
+    end while (word[15:0] == 16'h0 && dropped < 12);
+    if (word[15:0] !== short_lanes)
+      fail($sformatf("LANE_ERRORS %h after %0d dropped edges, expected the lanes of delay 12 (%h) first",
+                     word[15:0], dropped, short_lanes));
+    // d = 12 - (S + lag) - dropped is 0 here, and S + lag lies from 6 to 8
+    if (12 - dropped < 6 || 12 - dropped > 8)
+      fail($sformatf("lower end of the read window after %0d dropped edges, so S + lag is %0d, not 6 to 8",
+                     dropped, 12 - dropped));
+    else
+      note($sformatf("read window: lower end after %0d dropped edges, S + lag %0d", dropped, 12 - dropped));
+
+    // 16 edges gained from here put delay 116 at d = 120, the upper end
+    repeat (16) begin
+      slip_group(0, -1);
+      slip_group(0, -1);
+    end
+    repeat (30) core_step();
+    for (int lane = 0; lane < GROUP_LANES; lane++) begin
+      lane_state[lane] = LANE_FIRM;
+      lane_loose_until[lane] = cycle;
+    end
+    repeat (20) core_step();
+    reg_write(REG_LANE_ERRORS, 32'h0000_FFFF);
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      reg_write(REG_ERROR_COUNT + 12'(lane), 32'h0);
+    repeat (300) core_step();
+    reg_expect(REG_LANE_STATUS, group_lanes, 32'h0000_FFFF, "with delay 116 at d = 120");
+    reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_FFFF, "with delay 116 at d = 120");
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      reg_expect(REG_ERROR_COUNT + 12'(lane), 32'h0, 32'hFFFF_FFFF, "with delay 116 at d = 120");
+
+    // one edge more puts it out of window
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      if (long_lanes[lane])
+        lane_off(lane, 40);
+    slip_group(0, -1);
+    slip_group(0, -1);
+    repeat (100) core_step();
+    reg_expect(REG_LANE_ERRORS, long_lanes, 32'hFFFF_FFFF, "with delay 116 at d = 121");
+    reg_expect(REG_LANE_STATUS, group_lanes, 32'h0000_FFFF, "with delay 116 at d = 121");
+    count_step(2, 1, "at d = 121");
+
+    // crc errors on every word, counted only by reads in window
+    corrupt_from = cycle;
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      corrupt_count[lane] = 80000;
+    repeat (200) core_step();
+    count_step(0, 0, "with every word bad");
+    reg_expect(REG_ERROR_COUNT + 12'd6, 32'h0, 32'h0000_FFFF, "out of window with every word bad");
+
+    // both fields hold at 65535
+    while (cycle < corrupt_from + 66000)
+      core_step();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++)
+        reg_expect(REG_ERROR_COUNT + 12'(lane), long_lanes[lane] ? 32'hFFFF_0000 : 32'h0000_FFFF, 32'hFFFF_FFFF,
+                   pass == 0 ? "after 65535 counts" : "held at 65535");
+      repeat (300) core_step();
+    end
+
+    // a write clears both fields and counting starts again
+    reg_write(REG_ERROR_COUNT + 12'd2, 32'h0);
+    reg_write(REG_ERROR_COUNT + 12'd0, 32'h0);
+    count_step(2, 1, "after a clear");
+    count_step(0, 0, "after a clear");
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      corrupt_count[lane] = 0;
+  endtask
+
   task automatic run_schedule_c0();
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
     reg_write(REG_BARRIER_CMD, CMD_CLEAR);
@@ -2500,6 +3113,7 @@ module link_sync_tb;
     check_release_log("cfg reset");
     train(16'h0003);
     held_across_reset();
+    caught_by_reset("cfg");
 
     // core reset with results queued, a burst under way and every slot holding a word of a disabled lane
     write_enable(16'h0);
@@ -2543,6 +3157,7 @@ module link_sync_tb;
     reg_expect(REG_XBAR_SELECT + 12'd9, 32'd9, 32'hFFFF_FFFF, "after a core reset");
     reg_expect(REG_DMA_CTRL, 32'h0, 32'h8FFF_0003, "after a core reset");
     reg_expect(REG_CREDIT_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "after a core reset");
+    check_time_read("after a core reset");
     repeat (300) core_step();
     check_group_status();
     reg_write(REG_SCHEDULE, 32'h0001_0000);
@@ -2553,6 +3168,7 @@ module link_sync_tb;
     reg_write(REG_FIFO_STATUS, 32'h100);
     for (int slot = 0; slot < LANES; slot++)
       slot_change_until[slot] = 0;
+    caught_by_reset("core");
     bring_up(16'hFFFF);
 
     // receive reset during training drops the group's measurements only
@@ -2594,6 +3210,110 @@ module link_sync_tb;
     wait_aligned(16'hFFFF);
     done_stream = 1'b0;
     logging_releases = 1'b0;
+  endtask
+
+  task automatic access_caught(string which, int lead, bit write, logic [31:0] value, output int acked);
+    // the reset asserts 'lead' clk_cfg edges after the request, clear of every clk_cfg and clk_core edge
+    logic [31:0] data = '0;
+    acked = 0;
+    while (port_busy || queued_addr.size() > 0)
+      cfg_step();
+    port_busy = 1'b1;
+    cfg_step();
+    cfg_write <= write;
+    cfg_addr <= write ? REG_TARGET + 12'd15 : REG_ID;
+    cfg_wdata <= value;
+    cfg_req <= 1'b1;
+    repeat (lead) begin
+      cfg_step();
+      if (cfg_ack === 1'b1)
+        fail($sformatf("access acknowledged before the %s reset %0d edges after its request", which, lead));
+    end
+    #(0.2 * period_ns);
+    assert_reset(which);
+    if (which == "core")
+      for (int lane = 0; lane < LANES; lane++)
+        target[lane] = 8'h0;
+    for (int edge_index = 1; edge_index <= 8; edge_index++) begin
+      cfg_step();
+      if (edge_index == 1)
+        cfg_req <= 1'b0;
+      if (cfg_ack === 1'b1 && acked == 0) begin
+        acked = edge_index;
+        data = cfg_rdata;
+      end
+    end
+    #(0.2 * period_ns);
+    release_reset(which);
+    if (which == "core")
+      core_released();
+    repeat (15) begin
+      cfg_step();
+      if (cfg_ack !== 1'b0)
+        fail($sformatf("an access dropped by a %s reset was acknowledged after it", which));
+    end
+    port_busy = 1'b0;
+    -> port_kick;
+    if (acked > 2)
+      fail($sformatf("%s reset %0d edges after a request: cfg_ack rose at edge %0d after the assertion, not 1 or 2",
+                     which, lead, acked));
+    if (acked != 0 && !write && data !== ID_VALUE)
+      fail($sformatf("read of ID acknowledged at edge %0d after a %s reset that asserted %0d edges after the request, with %h",
+                     acked, which, lead, data));
+    else if (verbose)
+      note($sformatf("access (write %0d) caught by a %s reset %0d edges after its request: acknowledged at edge %0d",
+                     write, which, lead, acked));
+  endtask
+
+  task automatic caught_by_reset(string which);
+    // accesses whose acknowledge would come 1 to 4 clk_cfg edges after the assertion; then each is repeated
+    int answer = 0;
+    int acked;
+    int acknowledged = 0;
+    logic [31:0] word;
+    bit serve = dma_serve;
+    dma_serve = 1'b0;
+    while (port_busy || queued_addr.size() > 0)
+      cfg_step();
+    port_busy = 1'b1;
+    cfg_step();
+    cfg_write <= 1'b0;
+    cfg_addr <= REG_ID;
+    cfg_req <= 1'b1;
+    do begin
+      cfg_step();
+      answer++;
+    end while (cfg_ack !== 1'b1 && answer < 20);
+    cfg_req <= 1'b0;
+    repeat (4) cfg_step();
+    port_busy = 1'b0;
+    -> port_kick;
+    if (answer < 5 || answer > 7)
+      fail($sformatf("read of ID acknowledged %0d clk_cfg cycles after its request, not 4 to 6", answer - 1));
+
+    for (int lead = answer - 4; lead < answer; lead++)
+      for (int write = 0; write < 2; write++) begin
+        logic [31:0] value = 32'(40 + 2 * lead + write);
+        logic [7:0] previous = target[15];
+        access_caught(which, lead, write[0], value, acked);
+        if (acked != 0)
+          acknowledged++;
+        if (write) begin
+          reg_read(REG_TARGET + 12'd15, word);
+          if (which == "core" && word !== 32'h0)
+            fail($sformatf("TARGET of lane 15 reads %h after a core reset caught its write", word));
+          else if (which != "core" && (acked != 0 ? word !== value : word !== 32'(previous) && word !== value))
+            fail($sformatf("TARGET of lane 15 reads %h after a %s reset caught its write of %h (previous %h, %s)",
+                           word, which, value, previous, acked != 0 ? "acknowledged" : "not acknowledged"));
+          write_target(15, value);
+          reg_expect(REG_TARGET + 12'd15, value, 32'hFFFF_FFFF, "written again after a reset");
+        end else begin
+          reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "read again after a reset");
+        end
+      end
+    if (acknowledged == 0)
+      note($sformatf("no access caught by a %s reset was acknowledged", which));
+    dma_serve = serve;
   endtask
 
   task automatic held_across_reset();
@@ -2843,7 +3563,7 @@ module link_sync_tb;
       period_ns = value;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h1234_5678 ^ seed;
-    cfg_period_ns = 10.0 * period_ns;
+    cfg_period_ns = real'(CFG_RATIO) * period_ns;
     rx_phase[0] = 0.23;
     rx_phase[1] = 0.61;
     dma_stall_after = -1;
@@ -2888,7 +3608,7 @@ module link_sync_tb;
     power_up();
     -> ready;
     if (!(test_name inside {"workload", "barrier", "schedule", "dma", "registers", "errors", "resets", "sweep",
-                            "realign"})) begin
+                            "realign", "window"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -2963,6 +3683,14 @@ module link_sync_tb;
     @(ready);
     if (test_name == "realign") begin
       test_realign();
+      end_test();
+    end
+  end
+
+  initial begin
+    @(ready);
+    if (test_name == "window") begin
+      test_window();
       end_test();
     end
   end
