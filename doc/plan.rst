@@ -244,9 +244,10 @@ down and ``east_release`` pulses. A step whose flags are not yet set stays in
 cycle B. With every mask met the barrier releases every second cycle.
 ``tx_arrive`` pulses once per step, two cycles after the first cycle B in which
 the step's done mask is met, because it leaves through the same two registers as
-``east_release``. ``tx_parity`` is ``p`` of that cycle B. Commands and
-``FORCE_ARRIVE`` act one cycle after the register write reaches the barrier,
-because they are registered beside it. Start, abort and a halt that acts clear
+``east_release``. ``tx_parity`` is ``p`` of that cycle B. Start, abort and clear credits act in
+the cycle that their register write reaches the barrier. ``FORCE_ARRIVE``,
+``SWAP_AT`` and ``HALT_AT`` act one cycle later, because they are registered
+beside the barrier to keep the register port's data off the loop. Start, abort and a halt that acts clear
 both armed flags.
 
 Release latency: the done input register at the east edge (E0), the credit
@@ -354,9 +355,13 @@ when a read and a write of one address meet.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5bb40c1``, the RTL of the layout that the sign-off
+The RTL was frozen at commit ``5bb40c1``, the RTL of the layout that the sign-off
 run ``whole2`` passed. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. One change has been made
+since. The bench run ``test=resets`` found that a read caught by ``rst_core_n``
+was acknowledged with zero data, because the register file cleared its read data
+in reset while the acknowledge was still crossing to ``clk_cfg``. The read data
+register now has no reset. The outline stays as frozen.
 
 Size
 ----

@@ -324,16 +324,20 @@ module register_file #(
     end
   end
 
-  // response, the read data stays held until the next access
+  // response
   always_ff @(posedge clk) begin
     if (rst) begin
-      response  <= 1'b0;
-      read_data <= '0;
+      response <= 1'b0;
     end else begin
       response <= read_valid;
-      if (read_valid) begin
-        read_data <= read_schedule ? schedule_rdata : read_early;
-      end
+    end
+  end
+
+  // The read data has no reset. A core reset must not clear it while the
+  // acknowledge of the read is still crossing to clk_cfg.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_data <= read_schedule ? schedule_rdata : read_early;
     end
   end
 
