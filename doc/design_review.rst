@@ -145,3 +145,41 @@ Cases from the second reading
      - serious
      - ``HALT_AT`` names a common repetition, and abort takes a waiting barrier to idle at once.
      - Barrier message model; bench run ``test=schedule``
+
+Found by the bench after the freeze
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A read caught by ``rst_core_n`` three edges after its request is acknowledged with ``cfg_rdata`` 0, because the register file cleared its read data in reset while the acknowledge was still crossing to ``clk_cfg``.
+     - serious
+     - The read data register has no reset and loads only with a read.
+     - Bench run ``test=resets``
+
+Cases not driven
+----------------
+
+Every case of ``doc/interface.rst`` can be reached from the pins, since the
+bench drives every clock and places a register write in a chosen core cycle by
+sweeping its timing across the port's crossing. Three collisions have no run
+yet, and their outcomes rest on the specification and the RTL alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reason
+   * - Clear credits and an arrive word in one cycle
+     - Not written yet. The sweep that places the arrive-word collisions of run ``test=barrier`` would serve.
+   * - ``SCHEDULE`` read in the cycle of a swap
+     - Not written yet. It needs a read access landed in the release cycle that swaps the banks.
+   * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
+     - Not written yet. It needs an arm write landed in the release cycle of the halting repetition.
