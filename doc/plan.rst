@@ -607,14 +607,14 @@ buffer pins use lower layers. Leaf nets, from the last buffers to the register a
 memory clock pins, are routed on any signal layer at the router's choice, and most
 of their wire lies on M2 to M4. A leaf net spans one sink cluster of at most 40 um
 (24 um of wire on average), so it is short against the trunk, and the spread it
-adds between registers is part of the measured skew (20.8 ps on ``clk_core`` in
-run ``whole2``, against 80 ps). Lifting every leaf onto M5 would add a via stack
+adds between registers is part of the measured skew (25.8 ps on ``clk_core`` in
+run ``whole3``, against 80 ps). Lifting every leaf onto M5 would add a via stack
 from M1 to M5 at each of the 8,447 sinks and take tracks on M5 and M6, which
 already carry 37% of all routed wire. The rule is checked on every routed layout by ``scripts/clock_wires.py``, which fails
 when the trunk nets have less than 90% of their wire on M5 to M7.
 
 The figures below are from ``scripts/clock_wires.py`` on the layout of run
-``whole2``. The 34 leaf nets with the non-default rule are the nets of the early
+``whole3``. The 34 leaf nets with the non-default rule are the nets of the early
 memory clock buffers and the short nets from the upper levels to them.
 
 .. list-table::
@@ -626,17 +626,17 @@ memory clock buffers and the short nets from the upper levels to them.
      - M2 to M4
      - M5 to M7
    * - trunk
-     - 103 (20 with the rule)
-     - 4,535.5
-     - 2.0%
-     - 98.0%
+     - 122 (23 with the rule)
+     - 4,966.9
+     - 2.1%
+     - 97.9%
    * - leaf
-     - 457 (34 with the rule)
-     - 11,216.5
-     - 77.8%
-     - 22.2%
+     - 456 (34 with the rule)
+     - 11,164.9
+     - 78.1%
+     - 21.9%
 
-All routed wiring, clock nets included, is split as follows.
+All routed wiring, clock nets included, is split as follows in run ``whole3``.
 
 .. list-table::
    :header-rows: 1
@@ -646,17 +646,17 @@ All routed wiring, clock nets included, is split as follows.
    * - M1
      - 0
    * - M2
-     - 62,927
+     - 62,195
    * - M3
-     - 107,934
+     - 107,949
    * - M4
-     - 95,511
+     - 96,848
    * - M5
-     - 91,582
+     - 94,681
    * - M6
-     - 85,888
+     - 87,833
    * - M7
-     - 43,489
+     - 39,000
    * - M8, M9
      - 0
 

@@ -72,5 +72,29 @@ lane write offsets  21.2 to 38.3   6.9 to 25.7
 schedule offsets    104.3 to 106.4 61.5 to 63.8
 ==================  =============  =============
 
+The read-data fix moved the netlist, and run ``whole3`` signed off a layout built
+again on the same outline (commit ``1888c02``). The check gives the same split
+there, and insertion, skew and offsets stay inside their limits.
+
+.. code-block:: text
+
+   sinks clk_cfg 127, clk_core 5400, clk_rxa 1460, clk_rxb 1460, 8447 in all
+   trunk: 122 nets (23 with a non-default rule), 4966.9 um, 97.9% on M5,M6,M7
+   leaf: 456 nets (34 with a non-default rule), 11164.9 um, 21.9% on M5,M6,M7
+   clock_wires: PASS
+
+==================  ===============  ===============
+Figure (whole3)     SS (ps)          FF (ps)
+==================  ===============  ===============
+insertion, core     250.8            157.8
+insertion, rxa      146.8            97.8
+insertion, rxb      137.3            88.6
+insertion, cfg      83.0             50.1
+skew, core          25.8             27.6
+lane read offsets   63.1 to 97.9     32.2 to 49.5
+lane write offsets  14.7 to 36.6     2.0 to 25.6
+schedule offsets    106.5 to 128.0   58.2 to 79.7
+==================  ===============  ===============
+
 Not done: the leaf nets were not rerouted on M5 and above, so the effect of that
 choice on insertion and skew is reasoned, not measured.

@@ -3,16 +3,16 @@ link_sync,bench_cycles,3000
 link_sync,bench_cycles_per_step,2
 link_sync,bench_lane_bits_per_cycle,64
 link_sync,bench_release_latency_cycles,4
-link_sync,cell_area_um2,7027.65
+link_sync,cell_area_um2,7077.83
 link_sync,core_area_um2,24546.9
 link_sync,die_area_um2,25939.6
 link_sync,excepted_endpoints,1162
 link_sync,exceptions,14
-link_sync,hold_slack_ns,0.006313
+link_sync,hold_slack_ns,0.005527
 link_sync,max_delays_ns,1
 link_sync,period_ns,1
-link_sync,power_mw,131.997
-link_sync,setup_slack_ns,0.026085
-link_sync,synth_cells,35660
+link_sync,power_mw,132.448
+link_sync,setup_slack_ns,0.031464
+link_sync,synth_cells,35586
 link_sync,timed_endpoints,38339
-link_sync,wire_length_um,488586
+link_sync,wire_length_um,488506
