@@ -100,6 +100,58 @@ The block's ``shift`` scan inputs are held to sign-off's worst over the ports th
 openroad times (5494.8 ps). The physical netlist has 115,115 instances, as the
 layout has, each joined to ``VDD`` and ``VSS``.
 
+Run whole3
+----------
+
+After the read-data fix the layout was built again, and run ``whole3`` signed it
+off. ``make readback`` on that layout and run (commit ``1888c02``) first stopped
+on a ``shift`` view that it could not time:
+
+.. code-block:: text
+
+   fault: cannot run: build/readback/views/parent_shift_ss.log: timer ended with 1
+   [ERROR STA-0562] set_clock_latency -inf is not a known keyword or flag.
+
+The hand-off ``shift`` constraints now count the ``clk_core`` budgets from
+``crossbar.slots[13].slot_data[3]``, a register behind a slot clock gate. In
+``shift`` that gate's test enable is held, openroad passes no edge through it,
+and the register had no arrival. Both modes share the same trees, so the read-back
+now takes such a register's arrival from the ``func`` session at the same corner
+and says so in a note. The block session still drops every ``clk_core`` budget in
+``shift``, since the timer sees no arrival at the reference pin, so those ports
+count as untimed in the block read-back, like the scan ports behind held gates,
+and the parent is held to sign-off alone on them. The read-back then passed:
+
+.. code-block:: text
+
+   shift  setup  ss     east slots outputs            1041    5468.9         -    5461.8  (977 ports untimed in the block read-back, clock gate held open)
+   note: shift ss: arrival at crossbar.slots[13].slot_data[3]$_SDFF_PP0_/CLK taken from func, its clock gate is held open
+   readback: PASS, 0 faults
+
+``func`` on the ``whole3`` layout, slack in ps:
+
+=================  =====  ========  ======  ======  ========  ======  ======
+Interface          Ports  Setup                     Hold
+-----------------  -----  ------------------------  ------------------------
+\                         sign-off  block   parent  sign-off  block   parent
+=================  =====  ========  ======  ======  ========  ======  ======
+west A lanes in    520    400.1     399.5   399.6   5.5       5.8     5.7
+west B lanes in    520    370.0     370.0   370.0   10.7      11.2    11.0
+east done in       16     255.6     253.9   254.0   13.4      13.5    13.3
+east slots out     1041   188.9     182.1   181.8   52.7      52.9    53.0
+transmit out       2      333.2     331.7   331.0   67.3      67.9    68.0
+register port in   46     5355.5    5352.4  5352.2  10.8      10.7    10.3
+register port out  33     5433.7    5429.5  5428.4  68.8      69.7    70.1
+DMA in             1      5499.7    5497.5  5497.5  31.5      32.0    29.0
+DMA out            3      5461.1    5459.1  5458.3  82.8      84.2    84.6
+scan in            16     338.0     333.3   333.1   10.0      10.6    10.4
+scan out           16     256.5     249.6   249.2   61.2      61.7    61.7
+=================  =====  ========  ======  ======  ========  ======  ======
+
+A chip that times the block flat in ``shift`` with a timer that passes no edge
+through a held clock gate meets the same dropped budgets. ``doc/integration.rst``
+says so, and the ``shift`` Liberty views carry those interfaces.
+
 Negative runs
 -------------
 
@@ -130,7 +182,10 @@ Not checked
   checked for presence on M1 to M7 only, and no wire was routed to a pin.
 - The physical netlist was checked for its instance count and supply pins, not by
   LVS.
-- The sign-off figures come from a copy of run ``whole2``. ``make signoff`` runs
-  the read-back after a new whole run, which has not been done.
+- The tables above the section on run ``whole3`` come from a copy of run
+  ``whole2``. The negative runs were repeated on the ``whole3`` layout.
+- In ``shift`` the block read-back cannot time the ``clk_core`` interfaces and the
+  scan ports behind held clock gates, so only the parent compares them with
+  sign-off.
 - Slacks through the memories rest on their typical-only views and are estimates.
   No port path in this table passes through a memory.

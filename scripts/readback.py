@@ -808,7 +808,11 @@ def main():
         for mode in MODES:
             constraints[mode] = read_constraints(sdc_files[mode])
             budgets[mode] = check_constraints(mode, constraints[mode], ports, limits, faults)
-            references = sorted({budget["reference"] for budget in budgets[mode].values() if budget["reference"]})
+        # every session reports the reference registers of both modes, so that func can
+        # stand in for shift where a held clock gate hides an arrival
+        references = sorted({budget["reference"] for mode in MODES for budget in budgets[mode].values()
+                             if budget["reference"]})
+        for mode in MODES:
             (work / f"references_{mode}.txt").write_text("\n".join(references) + "\n")
 
         signoff = {}
@@ -841,11 +845,20 @@ def main():
 
             if "timing" in parts:
                 jobs = {}
-                for mode in MODES:
+                arrivals_seen = {}
+                for mode in sorted(MODES, key=lambda name: name != "func"):
                     for _, corner, analysis in CHECKS:
                         slacks, references = port_slacks(results[("block", mode, corner)],
                                                           work / f"block_{mode}_{corner}.txt")
                         results[("block", mode, corner)] = slacks
+                        arrivals_seen[(mode, corner)] = references
+                        # a budget whose reference register sees no edge is dropped by the timer,
+                        # which leaves its port untimed for the same reason as a held clock gate
+                        for port, entry in slacks.items():
+                            budget = budgets[mode].get(port)
+                            arrival = references.get(budget["reference"]) if budget and budget["reference"] else None
+                            if arrival and not all(math.isfinite(value) for value in arrival):
+                                entry["unclocked"] = True
                         latencies = {}
                         for clock, mean in arrivals[(mode, corner)].items():
                             pins = sorted({budget["reference"] for budget in budgets[mode].values()
@@ -854,6 +867,14 @@ def main():
                                 raise ReadbackError(f"{mode}: {clock} budgets count from {pins}, not one register")
                             # sign-off takes the register's late arrival in setup and its early one in hold
                             early, late = references[pins[0]]
+                            if not (math.isfinite(early) and math.isfinite(late)) and mode != "func":
+                                # the timer passes no edge through a clock gate whose test enable is
+                                # held, and both modes have the same trees, so func gives the arrival
+                                early, late = arrivals_seen[("func", corner)].get(pins[0], (early, late))
+                                record.setdefault("notes", []).append(
+                                    f"{mode} {corner}: arrival at {pins[0]} taken from func, its clock gate is held open")
+                            if not (math.isfinite(early) and math.isfinite(late)):
+                                raise ReadbackError(f"{mode} {corner}: no clock arrival at {pins[0]}")
                             latencies[clock] = late if analysis == "max" else early
                             record.setdefault("references", []).append(
                                 {"mode": mode, "corner": corner, "clock": clock, "pin": pins[0], "early_ps": early,
@@ -896,6 +917,8 @@ def main():
             if row.get("block_unclocked") else ""
         print(f"{row['mode']:6} {row['check']:6} {row['corner']:6} {row['interface'] + ' ' + row['direction'] + 's':28} "
               f"{row['ports']:5} {shown['signoff_ps']} {shown['block_ps']} {shown['parent_ps']}{note}")
+    for note in record.get("notes", []):
+        print(f"note: {note}")
     for part in record["not_run"]:
         print(f"not run: {part}")
     for fault in faults:
