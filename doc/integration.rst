@@ -8,8 +8,8 @@ hardened flat, with 16 lane buffers (``fakeregfile_128x64``) and 2 schedule RAMs
 ``doc/interface.rst``, and its floorplan, clock trees and budgets in
 ``doc/plan.rst``. These notes give what the chip needs around the block.
 
-Measured figures come from the whole sign-off run ``whole2`` on the layout that
-commit ``f63ee9a`` builds, from the project's clock and scan checks on that same
+Measured figures come from the whole sign-off run ``whole3`` on the layout that
+commit ``1888c02`` builds, from the project's clock and scan checks on that same
 layout, and from ``doc/offsets.rst``. Each figure is given once, in a table with
 its source named beside it, and a later run replaces the tables. Figures that rest
 on the memories' typical-only timing views are marked as estimates.
@@ -82,18 +82,28 @@ flat from ``link_sync.v`` and its SPEF.
    * - Clock
      - Reference register of the port budgets
    * - ``clk_core``
-     - ``crossbar.slots[1].east_bits[56]$_SDFF_PP0_/CLK``
+     - ``crossbar.slots[13].slot_data[3]$_SDFF_PP0_/CLK``
    * - ``clk_rxa``
-     - ``group_a.time_base.write_pointer_gray[20]$_DFF_P_/CLK``
+     - ``group_a.lanes[5].receiver.stored_syndrome[0]$_DFF_P_/CLK``
    * - ``clk_rxb``
-     - ``group_b.lanes[5].receiver.stored[56]$_DFF_P_/CLK``
+     - ``group_b.lanes[6].receiver.word[54]$_DFF_P_/CLK``
    * - ``clk_cfg``
-     - ``queue.words_left[8]$_DFFE_PP_/CLK``
+     - ``register_port.cfg_rdata[12]$_DFFE_PP_/CLK``
+
+``link_sync_func.sdc`` and ``link_sync_shift.sdc`` name the same register for each
+clock. The ``clk_core`` register sits behind the clock gate of slot 13, whose test
+enable is ``scan_mode``. In ``shift`` the ``clk_core`` budgets of
+``link_sync_shift.sdc`` therefore count from a register behind a slot clock gate
+whose test enable is held at 1. A timer that passes no clock edge through a clock
+gate with a held enable, such as OpenSTA, finds no arrival at that pin and drops
+those budgets. A chip timed with such a tool should time ``shift`` with the
+``shift`` Liberty views, or take the arrival of that register from ``func``,
+because both modes use the same trees.
 
 With the Liberty views the chip sees no inner pin. It then times its paths to the
 block from the arrival of these registers, late at SS for setup and early at FF
 for hold, as in the table below, measured by the read-back on the layout of run
-``whole2``. The views' clock-to-output arcs do not carry the 5% on-chip variation,
+``whole3``. The views' clock-to-output arcs do not carry the 5% on-chip variation,
 although their setup and hold arcs do, so the chip applies its own 0.95 and 1.05
 derates to the views' cell delays, as it does to its own cells.
 
@@ -104,17 +114,17 @@ derates to the views' cell delays, as it does to its own cells.
      - Reference arrival, late at SS (ps)
      - Reference arrival, early at FF (ps)
    * - ``clk_core``
-     - 228.3
-     - 117.1
+     - 235.8
+     - 123.2
    * - ``clk_rxa``
-     - 145.6
-     - 74.3
+     - 136.0
+     - 72.0
    * - ``clk_rxb``
-     - 135.1
-     - 68.7
+     - 130.7
+     - 67.5
    * - ``clk_cfg``
-     - 88.3
-     - 44.5
+     - 82.0
+     - 41.8
 
 Outline and pins
 ----------------
@@ -129,7 +139,7 @@ clock port stands in the middle of its group's pins, so that its tree starts at
 the centre of the registers it serves.
 
 Positions below are pin centres in um, read from the ``PINS`` section of
-``final.def`` of run ``whole2``.
+``final.def`` of run ``whole3``.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +402,11 @@ ideal supply over its whole length. To stay close to that, the chip's grid must
 land on every strap at intervals of at most 43 um along it, which is the
 assumption of the block's IR budget (``doc/plan.rst``, Power grid, IR drop
 budget). The drop along a strap between two landings is not in the figure. The
-memories draw the specification's fixed power (1.2 mW per lane buffer and 0.5 mW
-per schedule RAM), not a figure from their own views.
+memories' share of the power rests on their typical-only views and on the
+specification's fixed power (1.2 mW per lane buffer and 0.5 mW per schedule RAM),
+so every figure in the table below is an estimate.
 
-Static IR drop in run ``whole2``, on the workload test in ``func`` at SS:
+Static IR drop in run ``whole3``, on the workload test in ``func`` at SS:
 
 .. list-table::
    :header-rows: 1
@@ -403,13 +414,15 @@ Static IR drop in run ``whole2``, on the workload test in ``func`` at SS:
    * - Figure
      - Value
    * - drop on ``VDD``
-     - 5.7 mV (0.91%)
+     - 7.17 mV (1.14%)
    * - drop on ``VSS``
-     - 5.38 mV (0.85%)
-   * - worst node, both rails
-     - root buffer of ``clk_rxa`` (``clkbuf_0_clk_rxa``), x 21.384 um, y 62.37 um on ``VDD`` and 62.1 um on ``VSS``
+     - 7.0 mV (1.11%)
+   * - worst node on ``VDD``
+     - an inverter (``_37873_``) beside the lane 6 buffer, x 58.509 um, y 82.35 um
+   * - worst node on ``VSS``
+     - a ``clk_rxb`` tree buffer (``clkbuf_3_2__f_clk_rxb``), x 21.168 um, y 163.62 um
    * - block power
-     - 132 mW
+     - 132.4 mW
 
 Clocks
 ------
@@ -447,7 +460,7 @@ also carry each tree as minimum and maximum clock tree path arcs of its clock
 pin.
 
 The table gives three arrivals from the clock port. The mean at the registers is
-the sign-off figure ``clock_arrival_CLOCK_func_CORNER_ns`` of run ``whole2``,
+the sign-off figure ``clock_arrival_CLOCK_func_CORNER_ns`` of run ``whole3``,
 averaged over the clock's registers. The register range and the latest sink come
 from the project's clock check (``scripts/clock_check.py``, ``build/checks/clock.json``)
 on the same layout. Its register range is taken midway between early and late
@@ -465,44 +478,44 @@ That is the insertion delay that the specification limits to under 350 ps.
      - Latest sink (ps)
    * - ``clk_core``
      - SS
-     - 208.8
-     - 203.0 to 223.7
-     - 243.9
+     - 216.2
+     - 204.4 to 230.2
+     - 250.8
    * - ``clk_rxa``
      - SS
-     - 135.8
-     - 129.1 to 142.4
-     - 154.5
+     - 123.8
+     - 116.9 to 133.9
+     - 146.8
    * - ``clk_rxb``
      - SS
-     - 125.5
-     - 120.1 to 129.2
-     - 140.8
+     - 119.8
+     - 113.8 to 125.2
+     - 137.3
    * - ``clk_cfg``
      - SS
-     - 81.8
-     - 80.4 to 82.3
-     - 89.1
+     - 76.3
+     - 74.7 to 76.5
+     - 83.0
    * - ``clk_core``
      - FF
-     - 126.9
-     - 120.8 to 140.0
-     - 151.8
+     - 134.1
+     - 118.6 to 146.2
+     - 157.8
    * - ``clk_rxa``
      - FF
-     - 81.6
-     - 75.0 to 87.9
-     - 95.0
+     - 78.7
+     - 69.7 to 89.7
+     - 97.8
    * - ``clk_rxb``
      - FF
-     - 75.2
-     - 69.3 to 81.8
-     - 88.7
+     - 74.2
+     - 66.1 to 81.4
+     - 88.6
    * - ``clk_cfg``
      - FF
-     - 48.4
-     - 46.8 to 49.3
-     - 53.2
+     - 45.7
+     - 44.4 to 46.4
+     - 50.1
 
 The same trees serve ``shift``, and sign-off finds the same arrivals in both modes.
 
@@ -520,7 +533,7 @@ for each group and the slack on each side are in ``doc/offsets.rst``, which
 The offsets lie inside the block and need nothing from the chip. The port
 budgets do not depend on them, because no port path starts or ends at a memory.
 
-The offsets below come from the clock check on the ``whole2`` layout. They are
+The offsets below come from the clock check on the ``whole3`` layout. They are
 estimates, because the slacks that they balance rest on the memories'
 typical-only views.
 
@@ -535,23 +548,23 @@ typical-only views.
    * - ``lane_read``
      - 16 ``rclk``
      - ``clk_core``
-     - 54.0 to 91.4
-     - 24.2 to 48.1
+     - 63.1 to 97.9
+     - 32.2 to 49.5
    * - ``lane_write``
      - 8 ``wclk``
      - ``clk_rxa``
-     - 26.4 to 37.2
-     - 11.6 to 23.3
+     - 16.3 to 31.3
+     - 3.2 to 19.1
    * - ``lane_write``
      - 8 ``wclk``
      - ``clk_rxb``
-     - 21.2 to 38.3
-     - 6.9 to 25.7
+     - 14.7 to 36.6
+     - 2.0 to 25.6
    * - ``schedule``
      - 2 ``clk``
      - ``clk_core``
-     - 104.3 to 106.4
-     - 61.5 to 63.8
+     - 106.5 to 128.0
+     - 58.2 to 79.7
 
 Ports and budgets
 -----------------
@@ -625,7 +638,7 @@ is taken at that edge.
 For its own sign-off the block drives every input through a ``BUFx4_ASAP7_75t_R``
 and loads every output with 10 fF. The Liberty views leave the input drivers out.
 
-Port timing in run ``whole2``:
+Port timing in run ``whole3``:
 
 .. list-table::
    :header-rows: 1
@@ -634,17 +647,17 @@ Port timing in run ``whole2``:
      - Value
      - Where
    * - worst output setup slack, ``func`` at SS
-     - 143.4 ps
-     - ``east_data[121]``
+     - 188.9 ps
+     - ``east_data[377]``
    * - worst output hold slack, ``func`` at FF
-     - 54.9 ps
-     - ``east_data[432]``
+     - 52.7 ps
+     - ``east_data[663]``
    * - worst hold slack of the block, at FF in both modes
-     - 6.3 ps
-     - from ``scan_in[3]`` to a lane receiver's scan input
+     - 5.5 ps
+     - from ``rxa_word[234]`` to a lane receiver's data input
    * - port registers from the mean arrival, every clock and corner
-     - within 9.4 ps
-     - ``clk_rxa`` at SS
+     - within 11.5 ps
+     - ``clk_core`` at SS
 
 Register port
 ~~~~~~~~~~~~~
@@ -832,7 +845,7 @@ hold cuts below.
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from the four reset ports
      - Each raw reset clears its synchronizers directly, and their own stages take up the release.
 
-Exceptions in run ``whole2``:
+Exceptions in run ``whole3``:
 
 .. list-table::
    :header-rows: 1
@@ -878,7 +891,7 @@ and a chain of odd length delivers its input inverted.
 The chains take the scan ports from west to east by the place of their flops, so
 the port of each domain's chains can change with the layout. The flow writes the
 chains, with every flop in shift order from ``scan_in``, to ``scan_chains.txt`` in
-its build folder. The table is counted from that file for the ``whole2`` layout.
+its build folder. The table is counted from that file for the ``whole3`` layout.
 The inversion column comes from the project's scan shift simulation on the same
 layout (``build/checks/scan.json``).
 

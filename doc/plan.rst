@@ -724,9 +724,12 @@ IR drop budget
 The limit is 2% of 0.63 V, 12.6 mV on each of VDD and VSS, at the SS corner.
 ``link_sync`` is the only hardened level, so the whole limit is its own. The
 budget assumes that the block is fed at its M9 pins and that the chip's grid lands
-on every M9 strap at intervals of at most 43 um along it. The memories draw 1.2 mW
-per lane buffer and 0.5 mW per schedule RAM, 20.2 mW in all, and the workload
-brings the block to 132 mW, about 210 mA per rail at 0.63 V.
+on every M9 strap at intervals of at most 43 um along it. The specification takes
+1.2 mW per lane buffer and 0.5 mW per schedule RAM, 20.2 mW in all. Sign-off
+counts the memories' power from their typical Liberty views together with those
+figures, 114.3 mW in run ``whole3``, so the workload brings the block to 132 mW,
+about 210 mA per rail at 0.63 V. The drop therefore rests on a memory power well
+above the specification's and is an estimate.
 
 A first estimate from the plan's 70 mA per rail put the drop near 9 mV with M7 at
 a 10.8 um pitch and M8 and M9 at 21.6 um. The workload's current is three times
