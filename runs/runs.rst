@@ -128,12 +128,12 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,028
      - ``whole-signoff-2.rst``
-   * - ``whole2`` paths by class (sign-off timing)
-     - ``f63ee9a``
+   * - ``whole3`` paths by class (sign-off timing)
+     - ``1888c02``
      - routed, timing read by path class
-     - +0.0261
+     - +0.0315
      - 0
-     - +0.0063
+     - +0.0055
      -
      -
      -
