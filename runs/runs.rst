@@ -148,3 +148,43 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      -
      -
      - ``readback.rst``
+   * - clean rebuild (flow only)
+     - ``17d6d73``
+     - routed, GDS, views
+     - +0.0261 (flow)
+     -
+     -
+     -
+     - 0
+     -
+     - ``clock-wiring.rst``; the DEF was byte-identical to the ``whole2`` layout
+   * - ``bench3`` (sign-off design, bench, coverage, mutants)
+     - ``a029794``
+     - RTL bench, one listed miss
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-collisions.rst``
+   * - ``whole3`` (whole sign-off, ``--record``)
+     - ``1888c02``
+     - routed, GDS, from an empty build folder
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``whole-signoff-3.rst``
+   * - ``readback`` against ``whole3``
+     - ``9bb67ee`` on the layout of ``1888c02``
+     - hand-off views, parent read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``readback.rst``
