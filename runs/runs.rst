@@ -151,7 +151,7 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
    * - clean rebuild (flow only)
      - ``17d6d73``
      - routed, GDS, views
-     - +0.0261 (flow)
+     -
      -
      -
      -
