@@ -85,6 +85,17 @@ $(FLOW_DIR)/stamps/eco_finish: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/views.tc
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -o $(LAYOUT_DIR)/final.def $(VIEW_FILES) $(LAYOUT_DIR)/link_sync.png
 	@touch $@
 
+# the eco stage on a copy of the routed database, under a hold uncertainty that
+# leaves misses for it to repair (runs/eco-trial.rst)
+ECO_TRIAL_DIR ?= build/eco_trial
+.PHONY: eco-trial
+eco-trial: $(LAYOUT_DIR)/final.def
+	mkdir -p $(ECO_TRIAL_DIR)
+	cp $(FLOW_DIR)/route.odb $(FLOW_DIR)/route_ss.spef $(FLOW_DIR)/route_ff.spef $(ECO_TRIAL_DIR)/
+	FLOW_DIR=$(ECO_TRIAL_DIR) EXTRA_SDC=tests/cases/eco/tight_hold.sdc $(LAYOUT_RUN) flow/eco.tcl \
+	  > $(ECO_TRIAL_DIR)/eco.log 2>&1 || (tail -20 $(ECO_TRIAL_DIR)/eco.log; false)
+	grep -E "worst slack|nets routed again|Number of violations" $(ECO_TRIAL_DIR)/eco.log | tail -n 6
+
 # scheduled offsets, each corner timed alone
 $(FLOW_DIR)/offsets_%.tsv: $(LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl
 	TIMING_CORNER=$* OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(FLOW_DIR)/offsets_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/offsets_$*.log; false)

@@ -2,6 +2,10 @@ source flow/corners.tcl
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+# a trial of the stage can add constraints that make it find something to repair
+if {[info exists ::env(EXTRA_SDC)]} {
+  source $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_dir/route_$corner.spef
@@ -84,5 +88,11 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
-
 write_db $flow_dir/eco.odb
+
+# timing after the repair, on the extracted routes
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_after_electrical.rpt
