@@ -188,3 +188,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      -
      -
      - ``readback.rst``
+   * - ``eco_trial`` (ECO stage, hold uncertainty 25 ps)
+     - ``8a1ff09`` on the routed database of ``1888c02``
+     - ECO, routed
+     - +0.0248 (flow)
+     - 0
+     - -0.0113 to +0.0031 (flow)
+     -
+     - 0
+     -
+     - ``eco-trial.rst``
