@@ -59,18 +59,18 @@ those of ``scripts/clock_check.py`` on the same layout, late at SS and FF with t
 extracted parasitics. All are within their limits (insertion under 350 ps, skew
 outside the groups at most 80 ps, each offset early and at most 150 ps).
 
-==================  =============  =============
-Figure              SS (ps)        FF (ps)
-==================  =============  =============
-insertion, core     243.9          151.8
-insertion, rxa      154.5          95.0
-insertion, rxb      140.8          88.7
-insertion, cfg      89.1           53.2
-skew, core          20.8           19.2
-lane read offsets   54.0 to 91.4   24.2 to 48.1
-lane write offsets  21.2 to 38.3   6.9 to 25.7
-schedule offsets    104.3 to 106.4 61.5 to 63.8
-==================  =============  =============
+==================  ===============  ===============
+Figure              SS (ps)          FF (ps)
+==================  ===============  ===============
+insertion, core     243.9            151.8
+insertion, rxa      154.5            95.0
+insertion, rxb      140.8            88.7
+insertion, cfg      89.1             53.2
+skew, core          20.8             19.2
+lane read offsets   54.0 to 91.4     24.2 to 48.1
+lane write offsets  21.2 to 38.3     6.9 to 25.7
+schedule offsets    104.3 to 106.4   61.5 to 63.8
+==================  ===============  ===============
 
 The read-data fix moved the netlist, and run ``whole3`` signed off a layout built
 again on the same outline (commit ``1888c02``). The check gives the same split
