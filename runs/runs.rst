@@ -198,3 +198,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      -
      - ``eco-trial.rst``
+   * - ``release_try`` (sign-off ``--release``)
+     - the layout of ``1888c02``
+     - routed, GDS, release bars
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-trial.rst``
