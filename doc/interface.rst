@@ -515,8 +515,10 @@ Testbench runs
 --------------
 
 The testbench selects one run with ``+test=NAME``. The table names the run that
-drives each collision and bound of this page and checks its outcome. Three
-collisions are not yet driven by any run.
+drives each collision and bound of this page and checks its outcome. Every
+collision is driven. The RTL does not yet give the outcome of a ``SCHEDULE`` read
+in the cycle of a swap, because it reads the bank that becomes active, so run
+``schedule`` fails there.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +556,13 @@ collisions are not yet driven by any run.
    * - ``FORCE_ARRIVE`` bit and arrive word in one cycle
      - ``barrier``
    * - Clear credits and an arrive word in one cycle
-     - none
+     - ``barrier``
    * - ``SCHEDULE`` read in the cycle of a swap
-     - none
+     - ``schedule`` (fails)
    * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
      - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
-     - none
+     - ``schedule``
    * - FIFO push and pop in one cycle
      - ``dma``
    * - FIFO full when a result is ready

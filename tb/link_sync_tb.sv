@@ -1755,6 +1755,47 @@ module link_sync_tb;
       if (parity_late !== (offset > 0))
         fail($sformatf("arrive word %0d cycles from a forced arrival: parity error %b", offset, parity_late));
     end
+
+    for (int offset = -2; offset <= 2; offset++)
+      clear_with_arrive(9, offset, landing);
+  endtask
+
+  task automatic clear_with_arrive(int slot, int offset, int landing);
+    // clear credits acts a cycle ahead of FORCE_ARRIVE, so it meets an arrive word leaving landing - 1 cycles
+    // after its request
+    int request;
+    int first;
+    int left;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_FORCE_ARRIVE, 32'(1) << slot);
+    reg_write(REG_SCHEDULE + 0, 32'(1) << slot);
+    reg_write(REG_SCHED_LENGTH, 0);
+    cfg_step();
+    request = cycle + CFG_RATIO * 12;
+    plan_arrive(slot, request + landing - 1 + offset);
+    repeat (11) cfg_step();
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    if (request_cycle != request)
+      fail($sformatf("clear credits raised in cycle %0d, not %0d", request_cycle, request));
+    while (cycle < request + landing + 10)
+      core_step();
+
+    // the clear wins in its own cycle, so only a later arrive word is left in the credit
+    left = offset > 0 ? 1 : 0;
+    first = release_count;
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    repeat (30) core_step();
+    if (release_count - first != left)
+      fail($sformatf("slot %0d: %0d releases after clear credits and an arrive word %0d cycles apart, expected %0d",
+                     slot, release_count - first, offset, left));
+    reg_expect(REG_WAIT_FLAGS, 32'(1) << slot, 32'hFFFF_FFFF, "after the credit left by a clear was used");
+    reg_write(REG_FORCE_ARRIVE, 32'(1) << slot);
+    repeat (20) core_step();
+    if (release_count - first != left + 1)
+      fail($sformatf("slot %0d: %0d releases after one more forced arrival, clear %0d cycles from the arrive word",
+                     slot, release_count - first, offset));
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
   endtask
 
   task automatic send_arrives(logic [15:0] slots, bit parity);
@@ -1861,6 +1902,7 @@ module link_sync_tb;
 
   task automatic test_schedule();
     int first;
+    int port_delay;
     logic [31:0] word;
     run_scenarios("tests/cases/barrier_schedule.hex");
 
@@ -1898,7 +1940,19 @@ module link_sync_tb;
     reg_expect(REG_RELEASE_COUNT, word + 32'd512, 32'hFFFF_FFFF, "after two repetitions");
     reg_expect(REG_CREDIT_OVERFLOW, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "after 512 releases without arrivals");
 
-    schedule_against_swap();
+    measure_port_delay(port_delay);
+    schedule_against_swap(port_delay);
+
+    // a read reaches the barrier in the cycle where a command written with its timing acts, so a done pulse
+    // driven port_delay - 2 cycles after its request swaps in the read's cycle
+    for (int offset = -2; offset <= 2; offset++)
+      schedule_read_at_swap(port_delay, offset);
+
+    // SWAP_AT and HALT_AT act a cycle later, so port_delay - 1 places the halt in the arm's cycle
+    for (int offset = -2; offset <= 2; offset++) begin
+      arm_at_halt(port_delay, offset, 1'b0);
+      arm_at_halt(port_delay, offset, 1'b1);
+    end
   endtask
 
   task automatic arm_swap(output bit bank);
@@ -1960,13 +2014,11 @@ module link_sync_tb;
     reg_write(REG_BARRIER_CMD, CMD_ABORT);
   endtask
 
-  task automatic schedule_against_swap();
-    int port_delay;
+  task automatic schedule_against_swap(int port_delay);
     bit bank;
     bit accepted;
     int refused_first = 99;
     int accepted_last = -99;
-    measure_port_delay(port_delay);
 
     // writes refused while a swap is armed
     arm_swap(bank);
@@ -2000,6 +2052,100 @@ module link_sync_tb;
       fail("the schedule writes did not straddle the swap");
     else if (accepted_last > refused_first)
       fail($sformatf("schedule write accepted at offset %0d after one refused at %0d", accepted_last, refused_first));
+  endtask
+
+  task automatic schedule_read_at_swap(int port_delay, int offset);
+    // step 7 of each bank holds its own word, and the done pulse that ends repetition 0 swaps the banks
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [31:0] expected;
+    bit bank;
+    int first;
+    int drive;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHEDULE + 7, 32'h5A00_0001);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    reg_write(REG_SCHEDULE + 0, 32'h0002_0000);
+    reg_write(REG_SCHEDULE + 7, 32'h5A00_0002);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_SWAP_AT, 0);
+    reg_read(REG_BARRIER_STATUS, status);
+    bank = status[1];
+    first = release_count;
+    fork
+      reg_read(REG_SCHEDULE + 7, word);
+      begin
+        @(request_raised);
+        drive = request_cycle + port_delay - 2 + offset;
+        while (cycle < drive)
+          core_step();
+        east_done <= 16'h0001;
+        core_step();
+        east_done <= 16'h0000;
+      end
+    join
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases for the done pulse that ends repetition 0", release_count - first));
+    reg_expect(REG_BARRIER_STATUS, {28'h0, 2'b00, !bank, 1'b1}, 32'h0000_000F, "after the swap");
+
+    // from the swap's own cycle on, the bank just left is the inactive one
+    expected = offset <= 0 ? 32'h5A00_0001 : 32'h5A00_0002;
+    if (word !== expected)
+      fail($sformatf("SCHEDULE read with the swap %0d cycles from its arrival reads %h, expected %h",
+                     offset, word, expected));
+    if (verbose)
+      note($sformatf("SCHEDULE read with the swap %0d cycles from its arrival: %h", offset, word));
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+  endtask
+
+  task automatic arm_at_halt(int port_delay, int offset, bit halt);
+    // a halt armed for repetition 0 acts as a later repetition is written to SWAP_AT or HALT_AT
+    logic [11:0] address = halt ? REG_HALT_AT : REG_SWAP_AT;
+    logic [31:0] armed_value = halt ? 32'd0 : 32'd3;
+    bit accepted = offset > 0;
+    int first;
+    int drive;
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
+    reg_write(REG_BARRIER_CMD, CMD_CLEAR);
+    reg_write(REG_SCHEDULE + 0, 32'h0001_0000);
+    reg_write(REG_SCHED_LENGTH, 0);
+    reg_write(REG_BARRIER_CMD, CMD_START);
+    if (!halt)
+      reg_write(REG_SWAP_AT, 3);
+    reg_write(REG_HALT_AT, 0);
+    reg_write(REG_BARRIER_ERRORS, 32'hFFFF_FFFF);
+    first = release_count;
+    fork
+      reg_write(address, 32'd9);
+      begin
+        @(request_raised);
+        drive = request_cycle + port_delay - 1 + offset;
+        while (cycle < drive)
+          core_step();
+        east_done <= 16'h0001;
+        core_step();
+        east_done <= 16'h0000;
+      end
+    join
+    repeat (20) core_step();
+    if (release_count - first != 1)
+      fail($sformatf("%0d releases for the done pulse that ends repetition 0", release_count - first));
+
+    // refused in the halt's cycle and after it, accepted before it
+    reg_expect(REG_BARRIER_ERRORS, accepted ? 32'h0 : 32'h0004_0000, 32'h0004_0000,
+               $sformatf("after %s written with the halt %0d cycles from its action", halt ? "HALT_AT" : "SWAP_AT",
+                         offset));
+    reg_expect(address, accepted ? 32'd9 : armed_value, 32'h0000_FFFF,
+               $sformatf("written with the halt %0d cycles from its action", offset));
+    if (halt && accepted)
+      reg_expect(REG_BARRIER_STATUS, {16'd1, 8'd0, 4'h0, 4'b1001}, 32'hFFFF_FF0D, "after the halt was moved");
+    else
+      reg_expect(REG_BARRIER_STATUS, 32'h0, 32'h0000_000D, "after the halt");
+    reg_write(REG_BARRIER_CMD, CMD_ABORT);
   endtask
 
   task automatic test_dma();
