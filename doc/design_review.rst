@@ -163,23 +163,8 @@ Found by the bench after the freeze
      - serious
      - The read data register has no reset and loads only with a read.
      - Bench run ``test=resets``
-
-Cases not driven
-----------------
-
-Every case of ``doc/interface.rst`` can be reached from the pins, since the
-bench drives every clock and places a register write in a chosen core cycle by
-sweeping its timing across the port's crossing. Three collisions have no run
-yet, and their outcomes rest on the specification and the RTL alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - Reason
-   * - Clear credits and an arrive word in one cycle
-     - Not written yet. The sweep that places the arrive-word collisions of run ``test=barrier`` would serve.
-   * - ``SCHEDULE`` read in the cycle of a swap
-     - Not written yet. It needs a read access landed in the release cycle that swaps the banks.
-   * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
-     - Not written yet. It needs an arm write landed in the release cycle of the halting repetition.
+   * - B2
+     - The interface gave the release cycle that swaps two sides: a ``SCHEDULE`` write there is refused because the swap is still armed, but a read there was to return the bank just left. The RTL reads the armed bank, so run ``test=schedule`` failed at that cycle.
+     - minor
+     - The interface now treats that cycle as before the swap for reads too: a read returns the armed bank. The RTL is unchanged.
+     - Bench run ``test=schedule``

@@ -467,7 +467,7 @@ Where requests meet
    * - Clear credits and an arrive word in one cycle
      - The clear wins, so the credit is zero.
    * - ``SCHEDULE`` read in the cycle of a swap
-     - It reads the bank that is inactive when the RAM is accessed, which is the bank that was just active.
+     - It reads the bank that is inactive in the cycle the access reaches the barrier. In the release cycle that swaps, that is still the armed bank, which becomes active at the next edge, just as a write in that cycle is refused because the swap is still armed.
    * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
      - The new repetition replaces the armed one, if it is not passed.
    * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
@@ -516,9 +516,7 @@ Testbench runs
 
 The testbench selects one run with ``+test=NAME``. The table names the run that
 drives each collision and bound of this page and checks its outcome. Every
-collision is driven. The RTL does not yet give the outcome of a ``SCHEDULE`` read
-in the cycle of a swap, because it reads the bank that becomes active, so run
-``schedule`` fails there.
+collision is driven.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +556,7 @@ in the cycle of a swap, because it reads the bank that becomes active, so run
    * - Clear credits and an arrive word in one cycle
      - ``barrier``
    * - ``SCHEDULE`` read in the cycle of a swap
-     - ``schedule`` (fails)
+     - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
      - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts

@@ -2092,8 +2092,8 @@ module link_sync_tb;
       fail($sformatf("%0d releases for the done pulse that ends repetition 0", release_count - first));
     reg_expect(REG_BARRIER_STATUS, {28'h0, 2'b00, !bank, 1'b1}, 32'h0000_000F, "after the swap");
 
-    // from the swap's own cycle on, the bank just left is the inactive one
-    expected = offset <= 0 ? 32'h5A00_0001 : 32'h5A00_0002;
+    // in the swap's own cycle the armed bank is still the inactive one, as for a write
+    expected = offset < 0 ? 32'h5A00_0001 : 32'h5A00_0002;
     if (word !== expected)
       fail($sformatf("SCHEDULE read with the swap %0d cycles from its arrival reads %h, expected %h",
                      offset, word, expected));
