@@ -53,6 +53,30 @@ control mutants caught      not run                   20 of 20
 The figures after the fix come from the same ``--only`` groups on a copy of the
 RTL with the fix, before it was committed. The whole run ``whole3`` gives the
 figures of the committed RTL (``whole-signoff-3.rst``). The surviving mutant is
-the settle counter bit of ``runs/mutants.rst``. Three collisions of
-``doc/interface.rst`` are still driven by no run; the design review lists them.
-Gate-level runs of the new cases were not made.
+the settle counter bit of ``runs/mutants.rst``.
+
+The last three collisions
+-------------------------
+
+Three collisions were still driven by no run: clear credits with an arrive word
+in one cycle, a ``SCHEDULE`` read in the cycle of a swap, and ``SWAP_AT`` or
+``HALT_AT`` written in the cycle a halt acts. Runs ``test=barrier`` and
+``test=schedule`` now sweep each over five cycles around the collision, and a
+planted fault in a scratch copy of the RTL, caught only at the same cycle,
+showed that each sweep reaches it. At commit ``2d40bc8`` the read failed:
+
+.. code-block:: text
+
+   BENCH FAIL t=99845000 cycle=99845 schedule: SCHEDULE read with the swap 0 cycles
+   from its arrival reads 5a000002, expected 5a000001
+
+The RTL reads the bank that is inactive in the cycle the read reaches the
+barrier, and in the release cycle that swaps this is still the armed bank.
+``doc/interface.rst`` gave the bank just left, but it also refuses a
+``SCHEDULE`` write in that same cycle because the swap is still armed, so the
+two rows disagreed about which side of the swap the cycle lies on. The miss was
+committed as a listed miss, and commit ``d56485f`` then made the interface take
+the cycle as before the swap for reads too (finding B2). The RTL and the layout
+are unchanged, and all ten runs pass (17.5 s in Verilator). Clear credits against
+an arrive word and the arm writes against a halt gave the stated outcomes at
+once. Gate-level runs of the new cases were not made.
