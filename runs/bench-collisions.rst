@@ -77,6 +77,6 @@ barrier, and in the release cycle that swaps this is still the armed bank.
 two rows disagreed about which side of the swap the cycle lies on. The miss was
 committed as a listed miss, and commit ``d56485f`` then made the interface take
 the cycle as before the swap for reads too (finding B2). The RTL and the layout
-are unchanged, and all ten runs pass (17.5 s in Verilator). Clear credits against
+are unchanged, and all ten runs pass (18.8 s in Verilator in run ``whole4``). Clear credits against
 an arrive word and the arm writes against a halt gave the stated outcomes at
 once. Gate-level runs of the new cases were not made.

@@ -208,3 +208,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,078
      - ``release-trial.rst``
+   * - ``whole4`` (whole sign-off, ``--record``)
+     - ``d56485f``, the layout of ``1888c02``
+     - routed, GDS, own checks, read-back
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``whole-signoff-3.rst``

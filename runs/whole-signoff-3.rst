@@ -73,3 +73,22 @@ offsets and the drop near the RAMs) are estimates. The run wrote its figures to
 ``runs/signoff.csv``. ``drc`` ran the deck on 56 of the die's 280 windows, as it
 does in every run, and left 64,665 markers in rules that the kit's stock blocks
 break too.
+
+Run whole4
+----------
+
+The bench then gained the last three collisions, and the interface took the swap
+cycle as before the swap for ``SCHEDULE`` reads (finding B2), with no change to
+the RTL or the flow. Run ``whole4`` signed off commit ``d56485f`` with
+``--record`` in the same build folder, whose stages found nothing to redo, so
+the layout is byte for byte that of ``whole3``. Every figure matched, the bench
+took 18.8 s, and ``runs/signoff.csv`` came out unchanged. The project's own
+checks and the read-back passed again on it.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... setup_slack_ns=0.031464 hold_slack_ns=0.005527 ...
+   SIGNOFF PASS link_sync: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
