@@ -176,7 +176,7 @@ def judge_corner(corner, clocks, sinks, groups, limits, judged):
     return figures, misses
 
 
-def run_helper(corner, libs, spef, options, work):
+def run_timer(corner, libs, spef, options, work):
     report = work / f"clock_sinks_{corner}.txt"
     log = work / f"clock_sinks_{corner}.log"
     if report.exists():
@@ -257,7 +257,7 @@ def main():
             if options.libs_ff:
                 corners.append(("FF", options.libs_ff, spef_ff))
             for corner, libs, spef in corners:
-                reports[corner] = run_helper(corner, libs, spef, options, work)
+                reports[corner] = run_timer(corner, libs, spef, options, work)
         if options.judge not in reports:
             raise CheckError(f"no report for the judged corner {options.judge}")
 

@@ -1,4 +1,4 @@
-# the hand-off constraints on the block's own netlist and parasitics, without the sign-off helper
+# the hand-off constraints on the block's own netlist and parasitics, without the sign-off command's SDC procedures
 foreach lef $::env(READBACK_LEFS) {
   read_lef $lef
 }
