@@ -7,6 +7,9 @@ include tb/bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml
+# jobs of a sign-off run; its verdict and figures do not depend on them, unlike
+# the layout's thread count (THREADS), which stays pinned so that layouts repeat
+SIGNOFF_JOBS ?= $(THREADS)
 PYTEST ?= python3 -m pytest
 
 .DEFAULT_GOAL := all
@@ -24,12 +27,12 @@ layout: finish
 
 # whole sign-off from the committed sources, then the checks that it leaves to the project
 signoff: finish views offsets
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) -k own-checks xcheck scan-shift-check readback READBACK_REF=build/signoff/link_sync
 
 # between layouts
 signoff-slack: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/slack -j $(SIGNOFF_JOBS)
 
 ci:
 	tests/ci.sh
