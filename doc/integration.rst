@@ -8,9 +8,15 @@ hardened flat, with 16 lane buffers (``fakeregfile_128x64``) and 2 schedule RAMs
 ``doc/interface.rst``, and its floorplan, clock trees and budgets in
 ``doc/plan.rst``. These notes give what the chip needs around the block.
 
-Measured figures come from the whole sign-off run ``whole3`` on the layout that
-commit ``1888c02`` builds, from the project's clock and scan checks on that same
-layout, and from ``doc/offsets.rst``. Each figure is given once, in a table with
+Measured figures come from run ``rel1`` of release 1.0, the whole sign-off run
+that ``make signoff`` made on a fresh clone of commit ``1cfd418`` with an empty
+build folder, from the project's clock and scan checks and the read-back that
+the same command ran on that layout, and from ``doc/offsets.rst``. The layout is
+byte for byte the one of the earlier runs ``whole3`` and ``whole4``, and the
+outputs of ``rel1`` that the tables below come from (the sign-off reports, the
+clock, scan and read-back results and the scan chains) were compared file by
+file with those of run ``whole4`` and are the same; against ``whole3`` the
+sign-off report was compared, and only the bench's run time differs. Each figure is given once, in a table with
 its source named beside it, and a later run replaces the tables. Figures that rest
 on the memories' typical-only timing views are marked as estimates.
 
@@ -103,7 +109,7 @@ because both modes use the same trees.
 With the Liberty views the chip sees no inner pin. It then times its paths to the
 block from the arrival of these registers, late at SS for setup and early at FF
 for hold, as in the table below, measured by the read-back on the layout of run
-``whole3``. The views' clock-to-output arcs do not carry the 5% on-chip variation,
+``rel1``. The views' clock-to-output arcs do not carry the 5% on-chip variation,
 although their setup and hold arcs do, so the chip applies its own 0.95 and 1.05
 derates to the views' cell delays, as it does to its own cells.
 
@@ -139,7 +145,7 @@ clock port stands in the middle of its group's pins, so that its tree starts at
 the centre of the registers it serves.
 
 Positions below are pin centres in um, read from the ``PINS`` section of
-``final.def`` of run ``whole3``.
+``final.def`` of run ``rel1``.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +412,7 @@ memories' share of the power rests on their typical-only views and on the
 specification's fixed power (1.2 mW per lane buffer and 0.5 mW per schedule RAM),
 so every figure in the table below is an estimate.
 
-Static IR drop in run ``whole3``, on the workload test in ``func`` at SS:
+Static IR drop in run ``rel1``, on the workload test in ``func`` at SS:
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +466,7 @@ also carry each tree as minimum and maximum clock tree path arcs of its clock
 pin.
 
 The table gives three arrivals from the clock port. The mean at the registers is
-the sign-off figure ``clock_arrival_CLOCK_func_CORNER_ns`` of run ``whole3``,
+the sign-off figure ``clock_arrival_CLOCK_func_CORNER_ns`` of run ``rel1``,
 averaged over the clock's registers. The register range and the latest sink come
 from the project's clock check (``scripts/clock_check.py``, ``build/checks/clock.json``)
 on the same layout. Its register range is taken midway between early and late
@@ -533,7 +539,7 @@ for each group and the slack on each side are in ``doc/offsets.rst``, which
 The offsets lie inside the block and need nothing from the chip. The port
 budgets do not depend on them, because no port path starts or ends at a memory.
 
-The offsets below come from the clock check on the ``whole3`` layout. They are
+The offsets below come from the clock check on the ``rel1`` layout. They are
 estimates, because the slacks that they balance rest on the memories'
 typical-only views.
 
@@ -638,7 +644,7 @@ is taken at that edge.
 For its own sign-off the block drives every input through a ``BUFx4_ASAP7_75t_R``
 and loads every output with 10 fF. The Liberty views leave the input drivers out.
 
-Port timing in run ``whole3``:
+Port timing in run ``rel1``:
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +851,7 @@ hold cuts below.
      - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from the four reset ports
      - Each raw reset clears its synchronizers directly, and their own stages take up the release.
 
-Exceptions in run ``whole3``:
+Exceptions in run ``rel1``:
 
 .. list-table::
    :header-rows: 1
@@ -891,7 +897,7 @@ and a chain of odd length delivers its input inverted.
 The chains take the scan ports from west to east by the place of their flops, so
 the port of each domain's chains can change with the layout. The flow writes the
 chains, with every flop in shift order from ``scan_in``, to ``scan_chains.txt`` in
-its build folder. The table is counted from that file for the ``whole3`` layout.
+its build folder. The table is counted from that file for the ``rel1`` layout.
 The inversion column comes from the project's scan shift simulation on the same
 layout (``build/checks/scan.json``).
 

@@ -152,6 +152,17 @@ A chip that times the block flat in ``shift`` with a timer that passes no edge
 through a held clock gate meets the same dropped budgets. ``doc/integration.rst``
 says so, and the ``shift`` Liberty views carry those interfaces.
 
+Release run rel1
+----------------
+
+``make signoff`` on the release commit ``1cfd418`` read the views back against
+its own sign-off run ``rel1`` and passed (``readback: PASS, 0 faults``). Its
+result files are byte for byte those of the read-back against run ``whole4``,
+and its ``func`` table is the ``whole3`` table above, since the views and the
+sign-off reports are the same (``release-1.0.rst``).
+``make readback-negative`` on the release views found each of the four bad
+inputs below again.
+
 Negative runs
 -------------
 

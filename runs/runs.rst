@@ -218,3 +218,23 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,078
      - ``whole-signoff-3.rst``
+   * - ``rel1`` (release 1.0, ``make signoff`` from a fresh clone)
+     - ``1cfd418``
+     - routed, GDS, whole sign-off, own checks, read-back
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.0.rst``
+   * - ``rel1_release`` (sign-off ``--release``)
+     - ``1cfd418``, the layout of ``rel1``
+     - release bars
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.0.rst``
