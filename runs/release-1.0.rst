@@ -15,6 +15,7 @@ Commands
    signoff run signoff/link_sync.toml --release -j 12 # run rel1_release, 47 minutes
    make equiv-routed                                  # own proof of the routed netlist
    make readback-negative READBACK_REF=COPY_OF_REL1   # the read-back fed bad views
+   make model                                         # the Murphi models
 
 ``make signoff`` built the layout on 4 threads (``THREADS``, pinned) in about 8
 minutes, ran the whole sign-off run ``rel1`` at 12 jobs in 35 minutes, and then
@@ -118,6 +119,14 @@ minute: a proof at the ports with registers not paired one to one, with
 ``scan_en`` held at 0 and ``scan_out`` left out. The scan path is left to the
 scan shift simulation.
 
+Models
+------
+
+``make model`` on the release checkout (rumur, 4 threads) found no error in the
+three models (``barrier_messages`` 4,590,432 states in 62 s,
+``barrier_pipeline`` 8,798 states, ``dma_handshake`` 17,423 states) and saw
+each of the 29 broken variants fail with its own check, exit status 0.
+
 Negative read-back
 ------------------
 
@@ -131,16 +140,25 @@ found each of its four bad inputs and ended with exit status 0:
    fault: func: rxa_word[0] max input delay 0.45 ns, the specification's budget 0.4 ns
    fault: physical netlist: 1 instances without both supplies, first FILLER_0_1014
 
+Landing check
+-------------
+
+``.ci/run`` on a fresh clone of ``d3c305a`` (the first commit of these records;
+it differs from ``1cfd418`` only in ``README.rst``, ``doc/`` and ``runs/``), with
+an empty ``HOME``, ran the README's test command in 13 minutes:
+``7 passed, 0 failed``, exit status 0.
+
 Not run for the release
 -----------------------
 
-- ``make model`` (the Murphi models): not part of the layout, last run before
-  this release, and unchanged since.
 - ``make eco`` and ``make eco-trial``: the release layout needed no ECO; the
   trial on the ``whole3`` layout is in ``eco-trial.rst`` and was not signed off.
 - ``make equiv-synth`` and ``make equiv-placed`` on this checkout:
   ``equiv-routed`` proves the final netlist directly, and CI proves the placed
   one on every landing.
+- ``make bench-fourstate``, the whole bench in four-state simulation: the
+  release ran the short X check (``make xcheck``) in four states, and sign-off's
+  ``bench`` and ``gatesim`` checks.
 - LVS of the physical netlist ``link_sync_pg.v``: the kit has no LVS deck; the
   read-back counts its instances and supply connections only.
 - The read-back leaves out the TT views, setup at FF, hold at SS and the reset
