@@ -96,11 +96,20 @@ eco-trial: $(LAYOUT_DIR)/final.def
 	  > $(ECO_TRIAL_DIR)/eco.log 2>&1 || (tail -20 $(ECO_TRIAL_DIR)/eco.log; false)
 	grep -E "worst slack|nets routed again|Number of violations" $(ECO_TRIAL_DIR)/eco.log | tail -n 6
 
-# scheduled offsets, each corner timed alone
-$(FLOW_DIR)/offsets_%.tsv: $(LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl
-	TIMING_CORNER=$* OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(FLOW_DIR)/offsets_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/offsets_$*.log; false)
-doc/offsets.rst: $(FLOW_DIR)/offsets_ss.tsv $(FLOW_DIR)/offsets_ff.tsv scripts/offset_table.py
-	python3 scripts/offset_table.py --slow $(FLOW_DIR)/offsets_ss.tsv --fast $(FLOW_DIR)/offsets_ff.tsv --output $@
+# scheduled offsets of a layout, each corner timed alone: title, flow folder, layout folder
+define offset_layout
+$(2)/offsets_%.tsv: $(3)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl
+	FLOW_DIR=$(2) LAYOUT_DIR=$(3) TIMING_CORNER=$$* OFFSET_REPORT=$$@ $$(LAYOUT_RUN) scripts/offset_table.tcl \
+	  > $(2)/offsets_$$*.log 2>&1 || (tail -20 $(2)/offsets_$$*.log; false)
+OFFSET_REPORTS += $(2)/offsets_ss.tsv $(2)/offsets_ff.tsv
+OFFSET_LAYOUTS += --layout "$(1)" $(2)/offsets_ss.tsv $(2)/offsets_ff.tsv
+endef
+
+# one section of doc/offsets.rst a layout
+$(eval $(call offset_layout,Release 1.0,$(FLOW_DIR),$(LAYOUT_DIR)))
+
+doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
+	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
 
 # the views read back as a parent design reads them, against a whole sign-off run
 READBACK_REF ?= build/signoff/link_sync
