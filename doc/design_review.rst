@@ -168,3 +168,56 @@ Found by the bench after the freeze
      - minor
      - The interface now treats that cycle as before the swap for reads too: a read returns the armed bank. The RTL is unchanged.
      - Bench run ``test=schedule``
+
+Release 1.1 ECO
+---------------
+
+The slot status change was reviewed from the requirements, the interface change
+and the ECO plan before the patches were written into the layout, with concrete
+cases worked against the release database, its scan chain list and the patched
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release bench fails every slot whose bits 63:60 are not zero, so the first live slot fails every run of the ECO's bench and every mutant counts as caught. The bench and model patches were optional in the make rules.
+     - serious
+     - Bench and model patches check bits 63:62 zero and bits 61:60 in every slot, with directed cases in run ``test=status``. Both patches are required inputs of ``make eco-src``.
+     - ECO sign-off ``bench``, ``mutants``; bench run ``test=status``
+   * - E2
+     - Lane 3 aligned and in window with its strobe low for sender time ``T``: the slot reads live high with bits 59:56 zero, exactly as an idle word of parity 0. The interface said that live high and valid low means an idle word.
+     - minor
+     - The interface lists what live high with valid low can carry (idle, training, CRC error, strobe low) and states that a strobe-low cycle and an idle word of parity 0 look the same. No RAM bit records a taken word, and adding one is a receiver change outside this ECO.
+     - ``doc/interface.rst``, Slot status
+   * - E3
+     - Stitching each new register ahead of its nearest member puts all 32 ``east_status`` registers in the eastern chain (about 631 flops), while an even share over the nine ``clk_core`` chains links ``east_status`` of slot 15 to ``queue.word[26]`` 100.6 um away, behind the synchronizer stage ``group_b.result_sync.stage1[7]``.
+     - serious
+     - A register joins only chains with a member within 25 um, the shortest first, and never ahead of or behind a synchronizer stage. The chain lengths and the reason that two western chains take none are in the plan.
+     - ECO scan shift simulation, sign-off ``crossings`` and ``slack`` in ``shift``
+   * - E4
+     - The 32 lane read registers' nets gain 16 to 30 loads and the select registers' nets 5 to 11, but the plan let repair touch new nets only. ``word_good`` of lane a0 would drive about 28 pins on one QN.
+     - serious
+     - Release nets that gain loads are left free for repair, which buffers them at their drivers. Every other release cell and net is don't touch.
+     - ECO sign-off ``slack``, ``electrical``
+   * - E5
+     - The plan named no ``[frozen]`` table. The ECO removes the 32 buffers that drove bits 61:60 from the tie cells and the fill under new cells, and adds 64 clock sinks, which the placement and clock tree checks count.
+     - serious
+     - ``[frozen]`` keeps ports, placement, clock tree, pins, pin order and outline, and lists the new registers, the 32 buffers and the removed fill under ``except`` with the reason.
+     - ECO sign-off ``frozen``, ``goals``
+   * - E6
+     - The cell goal left the fill that closes the gaps around about 1,100 new cells underived: 1,500 to 2,500 fill cells are possible, which can exceed 3,000 added cells with no fault in the design.
+     - minor
+     - Goals set from dry runs of the stage on the release database before the first sign-off run.
+     - ECO sign-off ``goals``
+   * - E7
+     - One slot's flag registers lie up to 46 um apart, and 12 of the 48 ``east_flags`` registers are not at the east edge, so "beside the slot's flag registers" named no place.
+     - minor
+     - One start rule per register in the plan: ``east_status`` at its pin, ``slot_status`` at the mean of its drivers.
+     - ECO layout run, ``doc/plan.rst``

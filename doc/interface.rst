@@ -176,8 +176,8 @@ high. A taken word whose CRC field matches is good. A good word with valid low
 and arrive high is a training word. A good word with valid and arrive low is
 idle.
 
-The delay buffer stores every cycle's word in this form, and the slot carries it
-to ``east_data``:
+The delay buffer stores every cycle's word in this form, and the slot carries
+bits 59:0 of it to ``east_data``:
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ to ``east_data``:
    * - 59
      - crc error: word taken and CRC field wrong
    * - 63:60
-     - zero
+     - zero (on ``east_data`` bits 61:60 carry the slot status)
 
 In a cycle with the strobe low, the stored word is all zeros apart from the data
 bits, which are unspecified.
@@ -208,6 +208,45 @@ that feeds a slot is disabled, the slot's data bits and bit 59 keep their value,
 also when ``XBAR_SELECT`` moves the slot to another disabled lane.
 ``east_valid[s]`` equals ``east_data[64s+56]``.
 
+Slot status
+-----------
+
+From release 1.1, bits 61:60 of each slot word carry the status of the lane
+that feeds the slot, so that the processor array can tell a live slot that
+carries an idle word from a slot whose lane gives it nothing. Release 1.0
+drives zero on bits 63:60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - High when
+   * - 60
+     - live
+     - The lane that feeds the slot is enabled and aligned, and its read for this cycle was in window, whatever the word holds. Live is high exactly when bits 58:56 of the slot pass unmasked.
+   * - 61
+     - window miss
+     - That lane is enabled and aligned, but its read for this cycle was out of window.
+   * - 63:62
+     - zero
+     -
+
+Both bits belong to the word of the same cycle and leave with the same
+``T + TARGET + 4`` timing. They are low while the lane that feeds the slot is
+disabled or not aligned, and at most one of them is high. They follow
+``XBAR_SELECT`` exactly as the word does, and after a core reset they are zero
+until the lane that feeds the slot is enabled and then aligned. ``east_valid``
+is unchanged.
+
+Live says that the slot's header was read, not what the lane sent. With live
+high and valid low, the slot carries an idle word, a training word (arrive
+high), a word with a CRC error (bit 59 high), or the stored zeros of a cycle in
+which the lane's strobe was low. The last cannot be told apart from an idle word
+of parity 0, because the delay buffer stores no taken bit.
+With live low the slot carries nothing, and window miss says whether its lane was
+read out of window.
+
 Slot timing
 -----------
 
@@ -216,7 +255,7 @@ and one more for each following word of that lane) is on ``east_data`` in the
 ``clk_core`` cycle in which ``local_time`` equals ``T + TARGET[lane] + 4``,
 once the lane is aligned. The 4 is the read pipeline (address, RAM, crossbar,
 output register). All aligned slots of one cycle therefore carry words with equal
-``T + TARGET``. Bits 63:60 of every slot word are zero.
+``T + TARGET``. Bits 63:62 of every slot word are zero (bits 63:60 in release 1.0).
 
 Register port
 -------------

@@ -1054,3 +1054,125 @@ Timing is closed with LVT and RVT cells. SLVT cells may be used only on named
 paths that LVT and RVT cannot close. The flow loads no SLVT library, and the
 ``phys1`` layout has no SLVT cell, against the limit of 25% of cells. It has 6,621
 LVT cells (14.1%) and 40,205 RVT cells.
+
+Release 1.1 ECO: slot status
+----------------------------
+
+Release 1.1 adds the live and window miss bits of ``doc/interface.rst`` (slot
+status) to bits 61:60 of every slot word. The change is made as a functional ECO
+on the routed database of release 1.0. Its RTL, bench and model changes are
+patches in ``eco/``, which ``make`` applies to a copy of the released sources, and
+the release 1.0 layout is rebuilt unchanged before the ECO stage reads it.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The lane read register already holds both facts for the word that it reads:
+``word_good`` (aligned and in window) masks the valid, arrive and parity bits,
+and ``window_error`` (aligned and out of window) feeds the error counters. The
+lane reader puts them on bits 60 and 61 of its read word, so no register of the
+reader changes. In the crossbar each slot gets two registers beside its flag
+register (``slot_status``) and two beside its output register (``east_status``).
+``slot_status`` takes bits 61:60 of the selected lane under the same
+``lane_enable`` mask as the flags, on the ungated ``clk_core``, and resets with
+the core. The new bits therefore follow the flags through ``XBAR_SELECT``
+changes, disables and resets cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - D input
+     - Place
+   * - ``crossbar.slots[s].slot_status[1:0]``
+     - 32
+     - 16-to-1 select of ``window_error`` and ``word_good`` by ``XBAR_SELECT``, masked by the selected ``lane_enable``
+     - beside the slot's flag registers
+   * - ``crossbar.slots[s].east_status[1:0]``
+     - 32
+     - ``slot_status``
+     - beside the slot's ``east_data`` pins
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the release script, and
+``flow/eco_cones.py`` compares the two netlists. Every net gets a 64-bit
+signature from simulating both netlists with the same random values at the same
+registers and ports. An endpoint (a register input or an output port) is changed
+when it is new, when its signature differs, or when the registers and ports that
+its cone starts from differ and a SAT proof of the two cones finds them unequal.
+Resynthesis moves the starts of 29 CRC syndrome and FIFO endpoints without
+changing their function, and the proof keeps them out. 96 endpoints change: the
+64 new registers and the 32 ports of bits 61:60.
+
+The cones of the changed endpoints are then cut wherever a net of the new
+netlist has the signature of a net that the routed release database still drives
+and a SAT proof of the two cones finds them equal. This reuses 478 release nets,
+such as the decoded select terms and the selected lane enable of each slot, so
+that the ECO copies 527 cells (64 registers and 463 gates) and loads 332 release
+nets. Without the reuse it would copy 1,046 cells. A cone stops at register
+outputs, input ports, macro outputs and reused nets, which keep their names in
+the routed database. The 32 buffers that drove bits 61:60 from the slot's tie
+cell lose their load and are removed with any other gate left without one.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release cell is locked from the first legalization to the last. An
+``east_status`` register and its port buffer start at their port, on the east
+edge. A ``slot_status`` register and the other new cells start at the mean
+position of what they connect to, where a release net counts by its driver
+alone, so the select logic settles between the lane read registers, the select
+registers and the slot's registers. Detailed placement then legalizes only the
+new cells. Fill and decap cells come out only where a new cell lands, and the
+gaps are filled again.
+
+The new registers are the release's scan flop (``SDFHx1``). Each joins the
+``clk_core`` leaf net of the nearest crossbar flag register, which is ungated, so
+the tree keeps its buffers, places and nets, and only gains 64 sinks on existing
+leaves. Each new register joins a ``clk_core`` chain that has a member within 25
+um of it, the shortest such chain first, ahead of its nearest member, and takes
+that member's scan enable net. A member that is a synchronizer stage, or follows
+one, takes no new register ahead of it. The nine ``clk_core`` chains run in strips
+from west to east, and every new register lies in the eastern half, so the two
+western chains keep their 597 flops and the others grow to 605 to 607. Spreading
+the registers evenly over all nine, to 604 or 605, would need scan wires of up to
+100 um across the die and would load the ``east_data`` paths with them, for a
+shift that is two cycles shorter. The other seven chains are unchanged. The chain
+list is written again for the shift simulation.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+The release cells and the release nets that gain no load are marked don't
+touch, so slew, setup and hold repair acts on the new cells and nets and on the
+release nets that the new cells load, whose drivers it may buffer. The 32 lane
+read registers' nets gain 16 to 30 pins each, since every slot selects from
+every lane, and the 300 reused release nets gain one to five (two on most). Repair uses the release's
+margins. Only nets whose pins changed lose their wires and are routed again, in
+one incremental global route and a detailed route. The hand-off views, GDS and
+SPEF are then written from the result by the release's finishing scripts.
+
+Budgets
+~~~~~~~
+
+The read register to ``slot_status`` path repeats the flag path of the crossbar
+class, worst setup slack +127.8 ps at SS in release 1.0, through new select
+logic that reads release nets with more loads. ``east_status`` to
+its pin is shorter than the worst release path of the east port class,
+``east_flags[1]`` of slot 5 at +188.9 ps against the 550 ps output delay, because
+the register sits at its pin. ``slot_status`` to ``east_status`` runs 6 to 60 um
+across the crossbar and needs no hold buffer unless the two land close together.
+
+The ECO's sign-off goals were set before its first sign-off run, from this plan
+and the first dry run of the stage, which copied 1,046 cells: at most 3,000 cells
+added (the copied cells, repair buffers, and the fill cells that close the gaps
+around new cells), no release cell moved, and at most 2,500 nets routed again
+(about 1,050 new nets, the repair buffers' nets, the release nets that gain
+loads, 32 port nets, the clock leaves, scan and scan enable nets that gain a pin,
+and neighbours that the router moves). The sign-off check counts no fill cell.
+The first partial sign-off run of that layout counted 2,646 nets routed again,
+above the goal, and the reuse of release nets above brought the count down
+instead of the goal going up.
