@@ -555,13 +555,28 @@ Testbench runs
 
 The testbench selects one run with ``+test=NAME``. The table names the run that
 drives each collision and bound of this page and checks its outcome. Every
-collision is driven.
+collision is driven. The testbench of release 1.1, which ``make eco-src``
+patches from the released one, adds run ``status`` and the slot status checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Run
+   * - Release 1.1 slot status: bits 63:62 zero, never both status bits high, live exactly when bits 58:56 pass, a live word is the word of ``T + TARGET + 4``
+     - every run of the release 1.1 testbench
+   * - Live slot with an idle word, and with a strobe-low cycle
+     - ``status``
+   * - Disabled lane after reset, beside running lanes, and enabled again
+     - ``status``
+   * - Lane enabled before training, and after a receive reset
+     - ``status``
+   * - Read too early (``d`` below 1) and too late (``d`` above 120), window miss high
+     - ``status``, ``errors``, ``window``
+   * - ``XBAR_SELECT`` moved while running, between window miss and live lanes, live and live, disabled and live
+     - ``status``, ``registers``
+   * - Receive reset and core reset in mid-traffic, ``LANE_ENABLE`` written in the first ``clk_cfg`` cycle after the core reset
+     - ``status``
    * - Slot timing, ``local_time`` exactly ``T + TARGET + 4``
      - every run
    * - Read window, ``d`` = 120 in window and 121 out, lower end at ``d`` = 1
