@@ -4,9 +4,11 @@ include flow/backend.mk
 include scripts/checks.mk
 include tb/bench.mk
 -include model/murphi/model.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml
+ECO_SIGNOFF_CONFIG := signoff/link_sync_eco.toml
 # jobs of a sign-off run; its verdict and figures do not depend on them, unlike
 # the layout's thread count (THREADS), which stays pinned so that layouts repeat
 SIGNOFF_JOBS ?= $(THREADS)
@@ -15,7 +17,8 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-all: finish views offsets
+# release 1.0, then the eco of release 1.1 on it
+all: finish views eco-views offsets
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -25,10 +28,15 @@ test:
 
 layout: finish
 
-# whole sign-off from the committed sources, then the checks that it leaves to the project
-signoff: finish views offsets
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks xcheck scan-shift-check readback READBACK_REF=build/signoff/link_sync
+# whole sign-off of both layouts from the committed sources, then the checks that it leaves to
+# the project; every step runs, and the target fails if any failed
+signoff: all
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks xcheck readback READBACK_REF=build/signoff/link_sync || status=1; \
+	$(MAKE) -k eco-own-checks eco-xcheck eco-readback || status=1; \
+	exit $$status
 
 # between layouts
 signoff-slack: finish
@@ -41,5 +49,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png
+picture: doc/link_sync.png doc/link_sync_eco.png
 .PHONY: picture

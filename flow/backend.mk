@@ -108,8 +108,7 @@ endef
 # one section of doc/offsets.rst a layout
 $(eval $(call offset_layout,Release 1.0,$(FLOW_DIR),$(LAYOUT_DIR)))
 
-doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
-	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
+# doc/offsets.rst itself is made in eco/eco.mk, once the eco layout is added
 
 # the views read back as a parent design reads them, against a whole sign-off run
 READBACK_REF ?= build/signoff/link_sync
