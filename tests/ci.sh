@@ -1,6 +1,7 @@
 #!/bin/bash
-# every landing: function checks, the flow through placement, the proof of its
-# netlist, early sign-off, the floorplan targets and the unit tests
+# every landing: function checks of release 1.0 and of the eco, the flow through
+# placement, the proof of its netlist, early sign-off, the floorplan targets and
+# the unit tests
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -33,6 +34,21 @@ function_checks() {
   verdict build/ci/function.log
 }
 
+# the eco's checks run beside the flow steps, which take four threads
+eco_function_start() {
+  make eco-src > build/ci/eco_src.log 2>&1 || { tail -n 20 build/ci/eco_src.log; return 1; }
+  signoff run signoff/link_sync_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8 \
+    > build/ci/eco_function.log 2>&1 &
+  eco_function_pid=$!
+}
+
+eco_function_wait() {
+  [ -n "$eco_function_pid" ] || return 1
+  wait "$eco_function_pid"
+  tail -n 25 build/ci/eco_function.log
+  verdict build/ci/eco_function.log
+}
+
 early_signoff() {
   signoff run signoff/link_sync.toml --early build/flow/placed.def --out build/ci/early -j 4 \
     > build/ci/early.log 2>&1
@@ -42,11 +58,13 @@ early_signoff() {
 
 mkdir -p build/ci
 step function function_checks
+step eco-patches eco_function_start
 step flow make place
 step flow-checks make flow-checks
 step equivalence make equiv-placed
 step early early_signoff
 step floorplan make check_floorplan
+step eco-function eco_function_wait
 step unit-tests python3 -m pytest -q tests
 
 echo
