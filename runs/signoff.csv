@@ -16,3 +16,20 @@ link_sync,setup_slack_ns,0.031464
 link_sync,synth_cells,35586
 link_sync,timed_endpoints,38339
 link_sync,wire_length_um,488506
+link_sync_eco,bench_cycles,3000
+link_sync_eco,bench_cycles_per_step,2
+link_sync_eco,bench_lane_bits_per_cycle,64
+link_sync_eco,bench_release_latency_cycles,4
+link_sync_eco,cell_area_um2,7179.44
+link_sync_eco,core_area_um2,24546.9
+link_sync_eco,die_area_um2,25939.6
+link_sync_eco,excepted_endpoints,1162
+link_sync_eco,exceptions,14
+link_sync_eco,hold_slack_ns,0.004232
+link_sync_eco,max_delays_ns,1
+link_sync_eco,period_ns,1
+link_sync_eco,power_mw,132.563
+link_sync_eco,setup_slack_ns,0.031492
+link_sync_eco,synth_cells,36695
+link_sync_eco,timed_endpoints,38659
+link_sync_eco,wire_length_um,515295
