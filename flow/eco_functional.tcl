@@ -368,19 +368,48 @@ set core_chains [lsearch -all -inline -glob $order clk_core_*]
 # members within 25 um
 set scan_reach [expr {25.0 * $dbu}]
 
+# whether a flop's output reaches an output port through at most three cells, as
+# on the east data paths, where a scan wire would cost port timing
+proc drives_port {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]]} { return 1 }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SI SE}} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # members that may take a new register ahead of them: neither they nor the flop
-# ahead of them is a synchronizer stage
+# ahead of them is a synchronizer stage, and the flop ahead drives no port
 set anchors {}
 foreach chain $core_chains {
   set previous ""
+  set box [[$block findBTerm "scan_in\[[lindex [split $chain _] end]\]"] getBBox]
+  set previous_place [list [expr {double([$box xCenter])}] [expr {double([$box yCenter])}]]
   foreach member [dict get $chains $chain members] {
-    if {![string match *.stage* $member] && ![string match *.stage* $previous]} {
-      dict lappend anchors $chain [list $member [location [$block findInst $member]]]
+    set inst [$block findInst $member]
+    set place [location $inst]
+    if {![string match *.stage* $member] && ![string match *.stage* $previous] &&
+        ($previous eq "" || ![drives_port [$block findInst $previous]])} {
+      dict lappend anchors $chain [list $member $place $previous_place]
     }
     set previous $member
+    set previous_place $place
   }
 }
 
+# the chains within reach of a register, and in each the member where it adds the
+# least scan wire
 set length {}
 foreach chain $core_chains {
   dict set length $chain [llength [dict get $chains $chain members]]
@@ -391,16 +420,20 @@ foreach inst $registers {
   set here [location $inst]
   set near {}
   foreach chain $core_chains {
-    set best ""
+    set closest ""
+    set least ""
     foreach anchor [dict get $anchors $chain] {
-      set gap [distance $here [lindex $anchor 1]]
-      if {$best eq "" || $gap < $best} {
-        set best $gap
-        set member [lindex $anchor 0]
+      lassign $anchor member place previous_place
+      set gap [distance $here $place]
+      if {$closest eq "" || $gap < $closest} { set closest $gap }
+      set added [expr {[distance $previous_place $here] + $gap - [distance $previous_place $place]}]
+      if {$least eq "" || $added < $least} {
+        set least $added
+        set pick_member $member
       }
     }
-    dict set nearest_in [$inst getName] $chain [list $member $best]
-    if {$best <= $scan_reach} { lappend near $chain }
+    dict set nearest_in [$inst getName] $chain [list $pick_member $least]
+    if {$closest <= $scan_reach} { lappend near $chain }
   }
   if {![llength $near]} {
     set near [list [lindex [lsort -real -index 1 [lmap chain $core_chains {
@@ -410,6 +443,7 @@ foreach inst $registers {
   lappend choices [list [llength $near] [$inst getName] $near]
 }
 set placed_in {}
+set added_wire 0.0
 foreach choice [lsort -integer -index 0 $choices] {
   lassign $choice count name near
   set pick ""
@@ -422,8 +456,10 @@ foreach choice [lsort -integer -index 0 $choices] {
     }
   }
   dict set placed_in $name [list $pick [lindex [dict get $nearest_in $name $pick] 0]]
+  set added_wire [expr {$added_wire + $pick_gap / $dbu}]
   dict incr length $pick
 }
+puts [format "eco: scan links add %.0f um of wire" $added_wire]
 
 # stitch ahead of the member
 foreach inst $registers {
