@@ -199,7 +199,7 @@ netlist.
    * - E3
      - Stitching each new register ahead of its nearest member puts all 32 ``east_status`` registers in the eastern chain (about 631 flops), while an even share over the nine ``clk_core`` chains links ``east_status`` of slot 15 to ``queue.word[26]`` 100.6 um away, behind the synchronizer stage ``group_b.result_sync.stage1[7]``.
      - serious
-     - A register joins only chains with a member within 25 um, the shortest first, and never ahead of or behind a synchronizer stage. The chain lengths and the reason that two western chains take none are in the plan.
+     - A register joins only chains with a member within 25 um, the shortest first, where it adds the least scan wire, never ahead of or behind a synchronizer stage and never behind a flop that drives an output port. The chain lengths and the reason that two western chains take none are in the plan. The port rule was added after read-back: a scan branch on ``east_flags[1]`` of slot 5 had cost ``east_data[377]`` 50 ps.
      - ECO scan shift simulation, sign-off ``crossings`` and ``slack`` in ``shift``
    * - E4
      - The 32 lane read registers' nets gain 16 to 30 loads and the select registers' nets 5 to 11, but the plan let repair touch new nets only. ``word_good`` of lane a0 would drive about 28 pins on one QN.

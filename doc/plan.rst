@@ -1133,15 +1133,17 @@ The new registers are the release's scan flop (``SDFHx1``). Each joins the
 ``clk_core`` leaf net of the nearest crossbar flag register, which is ungated, so
 the tree keeps its buffers, places and nets, and only gains 64 sinks on existing
 leaves. Each new register joins a ``clk_core`` chain that has a member within 25
-um of it, the shortest such chain first, ahead of its nearest member, and takes
-that member's scan enable net. A member that is a synchronizer stage, or follows
-one, takes no new register ahead of it. The nine ``clk_core`` chains run in strips
-from west to east, and every new register lies in the eastern half, so the two
-western chains keep their 597 flops and the others grow to 605 to 607. Spreading
-the registers evenly over all nine, to 604 or 605, would need scan wires of up to
-100 um across the die and would load the ``east_data`` paths with them, for a
-shift that is two cycles shorter. The other seven chains are unchanged. The chain
-list is written again for the shift simulation.
+um of it, the shortest such chain first. Within that chain it goes ahead of the
+member where it adds the least scan wire, and takes that member's scan enable
+net. A member that is a synchronizer stage, or follows one, takes no new
+register ahead of it, and neither does a member that follows a flop whose output
+reaches an output port within three cells, since the scan wire would then load an
+``east_data`` path. The nine ``clk_core`` chains run in strips from west to east,
+and every new register lies in the eastern half, so the two western chains keep
+their 597 and 598 flops and the others grow to 605 to 607. Spreading the
+registers evenly over all nine, to 604 or 605, would need scan wires of up to 100
+um across the die, for a shift that is two cycles shorter. The other seven chains
+are unchanged. The chain list is written again for the shift simulation.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
