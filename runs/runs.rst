@@ -238,3 +238,103 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,078
      - ``release-1.0.rst``
+   * - ECO dry run 1 (centroid placement)
+     - uncommitted stage before ``c57561a``, without the anchors
+     - detailed route, stopped at 50 to 70 violations
+     -
+     -
+     -
+     - 0
+     - 50 to 70
+     -
+     - ``eco-slot-status.rst``
+   * - ECO dry run 2 (anchored placement)
+     - uncommitted stage before ``c57561a``, without the reuse
+     - route, partial sign-off ``frozen,goals``
+     - +0.0195
+     - 0
+     - +0.0038
+     - 0
+     - 0
+     -
+     - ``eco-slot-status.rst``
+   * - ``eco2`` (reuse proved against the synthesized netlist)
+     - uncommitted stage before ``c57561a``, reuse proved on the synthesized netlist
+     - sign-off, stopped at ``equiv`` and ``power``
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``eco-slot-status.rst``
+   * - ``eco3`` (sign-off of release 1.1)
+     - ``960dd62``, the stage and configuration of ``ffdb174``
+     - whole sign-off, SIGNOFF PASS
+     - +0.0315
+     - 0
+     - +0.0042
+     - 0
+     - 0
+     - 7,179
+     - ``eco-slot-status.rst``
+   * - ``eco4_partial`` (scan fix, ``--only slack,electrical,frozen,goals,equiv``)
+     - ``09fda7a``
+     - partial sign-off
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     -
+     -
+     - ``eco-slot-status.rst``
+   * - ``rel11_base`` (``make signoff``, release 1.0 configuration)
+     - ``09fda7a``
+     - whole sign-off, SIGNOFF PASS
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.1.rst``
+   * - ``rel11`` (``make signoff``, release 1.1 configuration)
+     - ``09fda7a``
+     - whole sign-off, SIGNOFF PASS
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.1.rst``
+   * - ``rel11r_base`` (``make signoff`` repeated on a new machine, release 1.0 configuration)
+     - ``09fda7a``
+     - whole sign-off, SIGNOFF PASS
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.1.rst``
+   * - ``rel11r`` (``make signoff`` repeated on a new machine, release 1.1 configuration)
+     - ``09fda7a``
+     - whole sign-off, SIGNOFF PASS
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.1.rst``
+   * - ``rel11_release`` (sign-off ``--release``, release 1.1 configuration)
+     - ``09fda7a``, the layout of ``rel11r``
+     - release bars
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.1.rst``
