@@ -20,12 +20,70 @@ sign-off report was compared, and only the bench's run time differs. Each figure
 its source named beside it, and a later run replaces the tables. Figures that rest
 on the memories' typical-only timing views are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 drives the slot status on bits 61:60 of every slot word of
+``east_data`` (live and window miss, ``doc/interface.rst``), where release 1.0
+drives zero. Bits 63:62 stay zero, and ``east_valid`` is unchanged. The change is
+an ECO on the routed release 1.0 block, so the chip sees the same outline, pins,
+pin order, supply straps, clock ports and modes. Inside, 64 registers join
+existing ``clk_core`` leaves and the scan chains, and 32 buffers that tied bits
+61:60 low are gone.
+
+The chip takes the views of release 1.1 from ``build/eco/layout/``, which
+``make`` writes with the same names and formats as release 1.0's in
+``build/layout/`` (table below). The abstract LEF is unchanged in its pins and
+obstructions. The timing views change on the 32 ``east_data`` pins of bits
+61:60, which are now driven by registers instead of a tie cell and so carry
+clock-to-output arcs like their neighbours. ``link_sync_func.sdc`` gives them the
+550 ps output budget of the east port, as release 1.0's did. A chip that takes release 1.1 must not tie or
+ignore bits 61:60. The figures of the tables below that come from run ``rel1``
+are release 1.0's. The release 1.1 sign-off run ``rel11`` left them unchanged but
+for those in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run ``rel1``)
+     - Release 1.1 (run ``rel11``)
+   * - Worst setup slack, SS
+     - +31.5 ps
+     - +31.5 ps
+   * - Worst hold slack, FF
+     - +5.5 ps
+     - +5.5 ps
+   * - East port class, setup at SS and hold at FF
+     - +188.9 ps, +13.4 ps
+     - +188.9 ps, +12.6 ps
+   * - Steering crossbar class, setup at SS and hold at FF
+     - +127.8 ps, +19.5 ps
+     - +84.8 ps, +18.7 ps
+   * - ``clk_core`` insertion at SS (own check)
+     - 250.8 ps
+     - 252.2 ps
+   * - ``clk_core`` skew outside the groups (own check)
+     - 25.8 ps
+     - 26.3 ps
+   * - Standard cells
+     - 46,847
+     - 47,659
+   * - Power on the workload, SS
+     - 132.4 mW
+     - 132.6 mW
+   * - Static IR drop, VDD and VSS
+     - 1.14% and 1.11%
+     - 1.14% and 1.11%
+
 Hand-off views
 --------------
 
 ``make`` builds the layout, writes the views into ``build/layout/`` (the make
-variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. ``make eco``
-writes the same files again from the ECO database.
+variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. It then builds
+the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``.
+``make eco``, a timing-repair ECO that is not part of either release, writes the
+release 1.0 files again from its own database.
 
 .. list-table::
    :header-rows: 1
