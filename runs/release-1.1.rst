@@ -122,6 +122,10 @@ added, 32 removed, 0 resized, 0 moved, 2,018 nets routed again) and the DRC
 marker counts (64,665 and 66,462). The project's own checks, the X checks, the
 scan shift simulation and the read-back passed on both layouts with the
 figures above. ``doc/offsets.rst`` came out equal to the committed file.
+After the ``--release`` run, the project's proofs of the routed netlists in the
+same checkout, ``make equiv-routed`` (release 1.0 against the released RTL) and
+``make eco-equiv-routed`` (release 1.1 against the patched RTL), both ended
+equivalent, with the scan enable held at 0 and the scan outputs left out.
 
 A fresh clone of release 1.0's commit ``1cfd418``, built on the same machine with
 ``make build/layout/final.def`` (5 minutes), gave a ``final.def`` byte for byte
@@ -166,3 +170,23 @@ Its ``report.json`` reads ``"release": true``, verdict ``PASS``, nothing in
 ``not_run``, and names as inputs the two ``final.def`` files of the sums above.
 The run took 34 minutes at 12 jobs, alone on the machine. The checks left out
 of the excerpt passed as in run ``rel11``.
+
+Landing check
+-------------
+
+``.ci/run`` on a fresh clone of ``e4c51ed`` (it differs from ``09fda7a`` only in
+``README.rst``, ``doc/`` and ``runs/``), with an empty ``HOME``, ran the README's
+test command in 13 minutes: ``9 passed, 0 failed``, exit status 0. The function
+checks of the patched sources (bench 17 of 17, coverage, mutants) ran beside the
+flow steps, as on every landing.
+
+Not run for the release
+-----------------------
+
+- ``make eco`` and ``make eco-trial``, the timing-repair ECO: the release 1.1
+  layout met every limit without it.
+- ``make bench-fourstate`` on the patched sources: the release ran the short X
+  check of the patched RTL (``make eco-xcheck``) in four states.
+- ``make model``, the Murphi models: the ECO adds no handshake or state machine
+  that they model. The slot status is predicted by the patched Python reference
+  model, whose own tests (``tests/test_eco_model.py``) ran in the landing check.
