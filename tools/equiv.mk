@@ -13,7 +13,8 @@ EQUIV_FAULT_CELL ?= AND2x2_ASAP7_75t_R
 EQUIV_FAULT_INTO ?= OR2x2_ASAP7_75t_R
 
 equiv_macros = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['macros']))")
-equiv_libs = $(foreach flavor,LVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+EQUIV_FLAVORS ?= LVT RVT
+equiv_libs = $(foreach flavor,$(EQUIV_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))) \
   $(foreach macro,$(equiv_macros),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 

@@ -25,7 +25,7 @@ foreach parameter $top_parameters {
   lappend parameters -parameter $parameter
 }
 read_rtl -top $top {*}$parameters {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc_dir/func.sdc
 
 # instantiated clock gates stay, also where the enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
