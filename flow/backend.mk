@@ -113,8 +113,9 @@ $(eval $(call offset_layout,Release 1.0,$(FLOW_DIR),$(LAYOUT_DIR)))
 # the views read back as a parent design reads them, against a whole sign-off run
 READBACK_REF ?= build/signoff/link_sync
 READBACK_DIR ?= build/readback
+READBACK_LIMITS ?= signoff/link_sync.limits.toml
 READBACK = python3 scripts/readback.py --views $(LAYOUT_DIR) --signoff $(READBACK_REF) --platform $(PLATFORM_DIR) \
-  --threads $(THREADS)
+  --limits $(READBACK_LIMITS) --threads $(THREADS)
 NEGATIVE_DIR = $(READBACK_DIR)/negative
 
 readback: $(VIEW_FILES)

@@ -62,7 +62,7 @@ foreach inst $locked {
 # fill and supplies
 # the rows are filled again before routing, so no wire meets a new decap.
 set fillers {}
-foreach flavor $vt_flavors {
+foreach flavor $filler_flavors {
   set tag [string map {VT ""} $flavor]
   foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${size}_ASAP7_75t_$tag

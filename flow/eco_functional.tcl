@@ -583,7 +583,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set fillers {}
-foreach flavor $vt_flavors {
+foreach flavor $filler_flavors {
   set tag [string map {VT ""} $flavor]
   foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${size}_ASAP7_75t_$tag

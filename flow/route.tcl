@@ -40,7 +40,7 @@ if {[check_antennas] > 0} {
 # the rows are filled before detailed routing, so the router sees the decap
 # shapes and no wire has to move for them afterwards.
 set fillers {}
-foreach flavor $vt_flavors {
+foreach flavor $filler_flavors {
   set tag [string map {VT ""} $flavor]
   foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${size}_ASAP7_75t_$tag

@@ -89,3 +89,12 @@ set place_density 0.60
 set scan_chain_count 16
 set sync_module sync_cell
 set reset_sync_module reset_sync
+
+# constraints and fill
+set sdc_dir constraints
+set filler_flavors $vt_flavors
+
+# a speed grade on the same floorplan sets its own constraints and cells last
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -9,7 +9,7 @@ foreach corner {ss ff} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set written $layout_dir/link_sync_$mode.sdc
 write_sdc -no_timestamp $written
 

@@ -2,7 +2,7 @@ source flow/corners.tcl
 set corner $::env(TIMING_CORNER)
 read_db $flow_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 set parasitics $::env(LAYOUT_DIR)/link_sync_$corner.spef
 read_spef $parasitics
