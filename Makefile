@@ -5,6 +5,7 @@ include scripts/checks.mk
 include tb/bench.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include flow/grade.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml

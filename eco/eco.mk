@@ -70,11 +70,8 @@ eco-views: $(ECO_LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/final.def \
 	  $(ECO_VIEW_FILES)
 
-# hand-off views of the eco layout and its offsets, by the release's rules
+# offsets of the eco layout, by the release's rules; doc/offsets.rst is made in flow/grade.mk
 $(eval $(call offset_layout,Release 1.1,$(ECO_FLOW_DIR),$(ECO_LAYOUT_DIR)))
-
-doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
-	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
 
 # own checks of the eco layout; the starting utilization is the release's
 ECO_CHECKS = LAYOUT_DEF=$(ECO_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(ECO_LAYOUT_DIR)/link_sync.v \
