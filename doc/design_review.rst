@@ -221,3 +221,67 @@ netlist.
      - minor
      - One start rule per register in the plan: ``east_status`` at its pin, ``slot_status`` at the mean of its drivers.
      - ECO layout run, ``doc/plan.rst``
+
+Release 1.2 grade plan
+----------------------
+
+The grade's section of the plan was read against the requirements at 909 ps,
+with the grade's limits and constraints and the class margins of run ``whole3``.
+Every budget was recomputed. The constraints match the limits, and the port,
+crossing, hold, IR drop, insertion and outline cases closed. The faults below
+were fixed in the plan before the grade's flow ran past its first clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The read address was budgeted at +40 ps with the ``lane_read`` offset at 60 ps, but the tap choice has no upper bound and lane b5 realized 90 ps in run ``whole3``, which leaves +10.4 ps at 909 ps, within the read-back's 17.5 ps spread from sign-off.
+     - serious
+     - Budgeted at the realized 90 ps (+10 ps), with the aim stated as a floor. The address is left to the repair after the tree and on global routes.
+     - Grade sign-off ``slack``, lane read class in the grade's path classes
+   * - G2
+     - A ``schedule`` aim of up to 140 ps with a tap error of 28 to 50 ps can realize 164 to 168 ps, over the 150 ps limit, with nothing in the clock tree stage to stop it.
+     - serious
+     - The plan states that the aim is not a bound. The clock check after routing fails on any offset outside 0 to 150 ps. The clock tree stage is shared with releases 1.0 and 1.1, so its tap rule is not changed.
+     - Grade own check ``clock-check``, ``doc/offsets.rst``
+   * - G3
+     - The ``schedule`` aim was argued with a cycle B spare of 146 ps from run ``phys1`` and cycle A at +353 ps, while the table gives +125 ps and the worst RAM input is the host write enable at +235 ps.
+     - minor
+     - Both figures corrected, and the host write added to the budget table.
+     - ``doc/plan.rst``, grade sign-off ``slack``
+   * - G4
+     - "gain 2.7 ps of uncertainty" reads as S - 93.7 ps, while the uncertainty falls from 30 to 27.3 ps.
+     - minor
+     - Reworded.
+     - ``doc/plan.rst``
+   * - G5
+     - The register file class needs 56.8 ps, and its last fix was an RTL patch that the grade, built from the release 1.1 sources, had no place for, nor a bench, proof or X check of its own.
+     - serious
+     - The plan names the patch file, the copy it applies to after the slot status patch, and the checks that read that copy.
+     - ``doc/plan.rst`` (RTL patch); not used unless three layout attempts miss
+   * - G6
+     - The scan ports keep 40% of the period, 363.6 ps in ``func``, so their budget is not unchanged in absolute terms.
+     - minor
+     - Stated, with the scan row (+204.6 ps expected).
+     - Grade sign-off ``sdc`` and ``slack``
+   * - G7
+     - "each offset spends at FF what it spent in release 1.1" cannot hold on a rebuilt tree. Up to 46 ps more of ``schedule`` offset would be spent on the RAM output paths, with no FF margin given.
+     - minor
+     - The FF hold of the RAM output paths is taken from the grade's offset table.
+     - ``doc/offsets.rst``, grade sign-off ``slack`` at FF
+   * - G8
+     - SLVT was said to go only on paths that miss, but slew, hold and the area sizing of setup repair place cells without regard to paths.
+     - minor
+     - The plan says so, and every SLVT cell is named with the worst path through it and its class.
+     - ``scripts/slvt_paths.py``, grade own check ``cell-mix-check``
+   * - G9
+     - The floorplan check allows 46% within half a point, 128 um2 over the frozen netlist, and the plan gave no area for the grade's netlist.
+     - minor
+     - The grade's synthesized area (6,101.7 um2, 46.03%) is in the plan.
+     - Grade ``check_floorplan``, CI

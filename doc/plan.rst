@@ -1178,3 +1178,233 @@ and neighbours that the router moves). The sign-off check counts no fill cell.
 The first partial sign-off run of that layout counted 2,646 nets routed again,
 above the goal, and the reuse of release nets above brought the count down
 instead of the goal going up.
+
+Release 1.2: 1.1 GHz grade
+--------------------------
+
+Release 1.2 is a faster grade of release 1.1 for systems whose link PHYs run their
+word clock at 1.1 GHz. ``clk_core``, ``clk_rxa`` and ``clk_rxb`` run at 909 ps, and
+``clk_cfg`` and scan shift stay at 100 MHz. Function, register map, latencies and
+testbench are those of release 1.1, and the outline, ports, pin shapes and pin
+order are those of the release 1.1 layout, so the chip swaps views and changes
+nothing else. Every target of the specification applies at the new period:
+27.3 ps of setup uncertainty, 8 ps of hold uncertainty, crossing bounds of at most
+909 ps, and the port budgets unchanged in absolute terms.
+
+Build route
+~~~~~~~~~~~
+
+The grade is built from synthesis on, not as an ECO on the release 1.1 database.
+Every class with less than about 90 ps of setup margin at 1.0 GHz falls short at
+909 ps (next section). Together they hold about 5,600 endpoints, and the limiting
+paths are deep logic (a 27-cell read multiplexer and a 24-bit ripple sum) whose
+structure only synthesis at the new period can change. An ECO keeps its netlist,
+placement and tree, so it could only size and swap thousands of cells in place.
+The grade keeps none of those, only the outline and the pins. The patched sources
+of release 1.1 are synthesized with the release script at the grade's clocks, and
+the release's floorplan, macro, pin and grid stages run unchanged on the new
+netlist. They find every object by query and take the outline from the frozen
+settings, so the macros, pins and grid come out where release 1.1 has them.
+The sign-off configuration holds ports, pins, pin order and outline to the
+release 1.1 layout. The grade's settings (``flow/grade_1100.tcl``) change only the
+constraints folder, the synthesis effort and the threshold voltages open to
+repair. Releases 1.0 and 1.1 build as before.
+
+Synthesis at medium effort left the window check 235.6 ps short by its own
+estimate, with ideal clocks, against 217.1 ps at 1.0 GHz for release 1.0, which
+layout then closed. At high effort the same sources come out 29.6 ps short, at
+the receive time and load number registers of group B, with the window check no
+longer among the 20 worst paths and with fewer cells (35,928 against 36,894), so
+the grade synthesizes at high effort.
+
+Classes at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The same paths at 909 ps lose 91 ps of period and carry 2.7 ps less uncertainty,
+so a class margin S at 1.0 GHz becomes about S - 88.3 ps. Margins are those of run
+``whole3`` at SS (``runs/worst-paths.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 GHz (ps)
+     - 909 ps, same layout (ps)
+     - Cause
+     - Fix
+   * - register file and port
+     - +31.5
+     - -56.8
+     - read multiplexer from the decoded ``select[0]`` to ``read_early[0]``, 27 cells
+     - synthesis at the new period; SLVT on the decode and the AND4 and AO22 stages; last, an RTL patch that holds ``select`` one-hot (below)
+   * - lane read
+     - +57.5
+     - -30.8
+     - window check ``write_pointer + delay + ~local_time``, a 24-bit sum rippling through FAx1 carries, with ``local_time`` reaching 16 lanes through repeaters
+     - carry-select sums from synthesis at high effort; SLVT on the carries that still miss
+   * - lane write
+     - +80.2
+     - -8.1
+     - CRC syndrome, 13 XOR stages, 11 of 16 cells RVT
+     - LVT and SLVT by repair
+   * - latency FIFO
+     - +86.3
+     - -2.0
+     - lane pick through two fan-out buffers and the 8-bit ``target - latency`` subtract
+     - synthesis and repair buffering
+   * - control, time base and resets
+     - +126.2
+     - +37.9
+     - Gray to binary decode of the write pointer, 18 cells
+     - none needed
+   * - steering crossbar
+     - +127.8
+     - +39.5
+     - select decode and two fan-out buffers into the slot multiplexer
+     - none needed
+   * - barrier loop
+     - +161.6
+     - +73.3
+     - ``active_bank`` fan-out to the mask multiplexers and the reduce
+     - none needed
+   * - east ports
+     - +188.9
+     - +100.6
+     - slot flag register through the output buffer, against 550 ps outside
+     - none needed
+
+Placement is free inside the frozen outline and pins. The lane buffer field,
+the crossbar and the east registers keep their regions, because the macros and
+pins that set them do not move.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Each budget below is derived once. The margins at 1.0 GHz are those of run
+``whole3`` at SS, from its tables or its read-back (``runs/worst-paths.rst``), and
+the same paths at 909 ps keep about 88.3 ps less. Every row that touches a RAM
+rests on the memories' typical views, with the 218 ps access derated by 10% to
+240 ps, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Time available at 909 ps
+     - Margin at 1.0 GHz (ps)
+     - Expected at 909 ps (ps)
+   * - read address, ``local_time[6:0] - delay`` to ``raddr_in``
+     - 909 ps less the ``lane_read`` offset, 27.3 ps and the RAM's setup
+     - +98.7 with an offset of 90 ps (estimate)
+     - +10 at the same offset (estimate)
+   * - read data, ``rclk`` through the 240 ps access to the lane read register
+     - 909 ps plus the ``lane_read`` offset, less 27.3 ps and the flop's setup
+     - +671.1 in run ``phys1`` (estimate)
+     - about +550 (estimate)
+   * - barrier cycle B, schedule RAM output to ``credit[2][3]``
+     - 909 ps plus the ``schedule`` lead of about 74 ps after pessimism removal
+     - +213.8 in the read-back (estimate)
+     - +125 (estimate)
+   * - barrier cycle B, ``active_bank`` to ``credit[2][3]``
+     - 909 ps
+     - +161.6
+     - +73
+   * - schedule read, cycle A, ``step_index`` to ``addr_in``
+     - 909 ps less the ``schedule`` offset, 27.3 ps and the RAM's setup
+     - +441.3 in the read-back (estimate)
+     - +353 (estimate)
+   * - schedule read, host write, ``register_file.select[2]`` to ``we_in``
+     - 909 ps less the ``schedule`` offset, 27.3 ps and the RAM's setup
+     - +323.2 (estimate)
+     - +235 (estimate)
+   * - east outputs, 550 ps outside
+     - 909 - 550 - 27.3 = 331.7 ps from the mean clock arrival
+     - +188.9
+     - +100.6
+   * - transmit outputs, 450 ps outside
+     - 909 - 450 - 27.3 = 431.7 ps
+     - +333.2
+     - +244.9
+   * - west inputs, 400 ps outside
+     - 909 - 400 - 27.3 = 481.7 ps, less the flop's setup
+     - +370.0
+     - +281.7
+   * - register port and DMA, 4 ns outside on ``clk_cfg``
+     - unchanged, 10 ns period
+     - over +333.2, the worst of the north class being ``tx_arrive``
+     - unchanged
+   * - scan ports, 40% of the chain's period
+     - 909 - 363.6 - 27.3 = 518.1 ps in ``func``, 10 ns in ``shift``
+     - +256.5
+     - +204.6
+   * - crossings, ``set_max_delay`` bound
+     - 909 ps
+     - +186.0 on the 1 ns bound
+     - +95
+
+The scan ports keep 40% of their chain's period, so their budget in ``func`` falls
+to 363.6 ps with the clock. Every other port keeps its budget in absolute terms.
+
+The ``lane_read`` group aims at the 60 ps that the RAM's hold needs, because a
+larger offset spends the read address's margin for data that has over 500 ps to
+spare. The aim is a floor, not a bound. The clock tree stage takes the branch
+whose arrival comes closest, and release 1.1 realized 54 to 90 ps, so the read
+address is budgeted at the 90 ps of lane b5, where it keeps only about +10 ps.
+It is a repair path of the stages after the tree. The ``schedule`` group aims at
+60 ps plus half the difference between its capture and launch slacks, at most
+140 ps. Its launch side, cycle B, keeps about +125 ps, and its worst capture
+path, the host write enable, about +235 ps. The chosen branch can miss the aim by
+30 to 50 ps, so a realized offset above 150 ps is possible. The clock check after
+routing fails on any offset outside 0 to 150 ps.
+
+Offsets and hold
+~~~~~~~~~~~~~~~~
+
+The three groups of release 1.1 are derived again by the same clock tree stage
+on the grade's tree, with the same rules, so the offsets and the hold that they
+spend at FF follow the new tree. An early ``lane_read`` or ``schedule`` clock
+spends hold on the paths out of the RAM, whose access is at least 100 ps at FF,
+and buys hold on the paths into it, which need 50 ps. The FF hold of the RAM
+output paths at each realized offset is taken from the grade's section of
+``doc/offsets.rst``. An early
+``lane_write`` clock buys hold on the write address and data. SLVT cells go only
+on setup paths that repair finds short, and those are long paths, so they take
+little from hold. Hold repair at SS and FF runs after every setup repair, with the
+release's margins. Each sink's offset with its capture and launch slacks (setup
+at SS, hold at FF) is in the grade's section of ``doc/offsets.rst``.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and placement use LVT and RVT, as in release 1.1. The repair after the
+clock tree and on global routes also has the SLVT libraries. Its setup repair
+sizes every cell for slack and area together, and its slew and hold repair is
+not driven by paths, so SLVT is not held to the paths that miss. Instead every
+SLVT cell is named after the fact with the worst setup path through it and that
+path's class (``scripts/slvt_paths.py``). The fill takes SLVT fillers beside SLVT
+cells, whose implant differs. The limit is 25% of cells. The cell mix check gives
+the share, and the sign-off power check gives the leakage that SLVT adds.
+
+Power, IR drop and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification scales the memories to 1.32 mW per lane buffer and 0.55 mW per
+schedule RAM, 22.2 mW in all. Sign-off counts the memories from their typical
+views, about 114 mW at 1.0 GHz in run ``whole3`` and about 126 mW at 1.1 GHz, so
+the block comes to about 146 mW against 132.6 mW. Drop grows with current on the
+same grid, from 1.14% to about 1.26%, under the 2% limit, and it is an estimate for
+the same reason as in release 1.1. The outline is that of release 1.1, 24,546.9
+um2 of core. The grade's netlist at high effort counts 6,101.7 um2 of standard
+cells with every flop as its scan twin, against 6,092.3 um2 for release 1.0, so
+it starts at 46.03% against 45.99%. The floorplan check holds the starting
+utilization to 46% within half a point, which leaves 116 um2 more.
+
+RTL patch
+~~~~~~~~~
+
+An RTL change is the last lever. It must keep every port's cycle behaviour and
+needs a reason from a report. It would go in ``eco/grade_1100_rtl.patch``,
+applied by ``make`` to a copy of the release 1.1 sources after the slot status
+patch, and the grade's design file, equivalence, X check and bench run would read
+that copy. The locked bench must pass on it unchanged. Release 1.1 keeps its own
+copy.
