@@ -192,3 +192,27 @@ def test_scan_chain_order(tmp_path):
     code, output = scan(tmp_path, "scan_good.v", "scan_swapped.chains")
     assert code == 1, output
     assert "expected port scan_in[1]" in output
+
+
+# slvt paths
+
+def test_slvt_paths_good():
+    code, output = run("slvt_paths.py", "--report", CASES / "slvt_paths" / "good.tsv")
+    assert code == 0, output
+    assert "register file and port" in output and "lane write" in output
+    assert "no constrained path in func" in output
+
+
+@pytest.mark.parametrize("case, says", [
+    ("short_row", "fields, expected 8"),
+    ("no_class", "no class for nowhere/CLK to nothing/D"),
+])
+def test_slvt_paths_bad(case, says):
+    code, output = run("slvt_paths.py", "--report", CASES / "slvt_paths" / f"{case}.tsv")
+    assert code == 1, output
+    assert says in output, output
+
+
+def test_slvt_paths_missing_input():
+    code, output = run("slvt_paths.py", "--def", CASES / "missing.def")
+    assert code == 1 and "missing input" in output, output
