@@ -18,8 +18,8 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-# release 1.0, then the eco of release 1.1 on it
-all: finish views eco-views offsets
+# release 1.0, the eco of release 1.1 on it, and the 1.1 GHz grade
+all: finish views eco-views grade-views offsets
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -29,14 +29,16 @@ test:
 
 layout: finish
 
-# whole sign-off of both layouts from the committed sources, then the checks that it leaves to
-# the project; every step runs, and the target fails if any failed
+# whole sign-off of the three layouts from the committed sources, each followed by the checks that
+# it leaves to the project; every step runs, and the target fails if any failed
 signoff: all
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks xcheck readback READBACK_REF=build/signoff/link_sync || status=1; \
 	$(MAKE) -k eco-own-checks eco-xcheck eco-readback || status=1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k grade-own-checks grade-slvt-paths grade-xcheck grade-readback grade-paths || status=1; \
 	exit $$status
 
 # between layouts

@@ -29,7 +29,7 @@ GRADE_VIEW_FILES = $(subst $(LAYOUT_DIR)/,$(GRADE_LAYOUT_DIR)/,$(VIEW_FILES) $(L
 
 .PHONY: grade grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-flow-checks \
   grade-check-floorplan grade-equiv-placed grade-equiv-routed grade-own-checks grade-xcheck grade-readback \
-  grade-paths grade-signoff-slack
+  grade-paths grade-signoff-slack grade-slvt-paths
 
 grade: grade-views
 
@@ -91,4 +91,12 @@ doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
 	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
 
 # the grade's layout is made by its own make, ahead of its offsets
+ifndef GRADE_SETTINGS
 $(GRADE_LAYOUT_DIR)/final.def: | grade-layout
+endif
+
+# the worst setup path through every slvt cell, by class
+grade-slvt-paths: grade-views
+	python3 scripts/slvt_paths.py --def $(GRADE_LAYOUT_DIR)/final.def --sdc $(GRADE_SDC_DIR)/func.sdc \
+	  --spef $(GRADE_LAYOUT_DIR)/link_sync_ss.spef --lef $(CHECK_LEFS) --libs $(CHECK_LIBS_SS) \
+	  --openroad $(OPENROAD) --threads 4 --work $(GRADE_DIR)/checks/slvt --json $(GRADE_DIR)/checks/slvt.json

@@ -1,7 +1,7 @@
 #!/bin/bash
-# every landing: function checks of release 1.0 and of the eco, the flow through
-# placement, the proof of its netlist, early sign-off, the floorplan targets and
-# the unit tests
+# every landing: function checks of release 1.0 and of the eco, the flows of release
+# 1.0 and of the 1.1 GHz grade through placement, the proofs of their netlists, early
+# sign-off, the floorplan targets and the unit tests
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -37,7 +37,7 @@ function_checks() {
 # the eco's checks run beside the flow steps, which take four threads
 eco_function_start() {
   make eco-src > build/ci/eco_src.log 2>&1 || { tail -n 20 build/ci/eco_src.log; return 1; }
-  signoff run signoff/link_sync_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8 \
+  signoff run signoff/link_sync_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 7 \
     > build/ci/eco_function.log 2>&1 &
   eco_function_pid=$!
 }
@@ -47,6 +47,27 @@ eco_function_wait() {
   wait "$eco_function_pid"
   tail -n 25 build/ci/eco_function.log
   verdict build/ci/eco_function.log
+}
+
+# the grade's flow runs beside that of release 1.0, four threads each
+grade_flow_start() {
+  make grade-place > build/ci/grade_flow.log 2>&1 &
+  grade_flow_pid=$!
+}
+
+grade_flow_wait() {
+  [ -n "$grade_flow_pid" ] || return 1
+  wait "$grade_flow_pid"
+  local status=$?
+  tail -n 5 build/ci/grade_flow.log
+  return $status
+}
+
+grade_early_signoff() {
+  signoff run signoff/link_sync_1100.toml --early build/grade_1100/flow/placed.def --out build/ci/grade_early -j 4 \
+    > build/ci/grade_early.log 2>&1
+  tail -n 15 build/ci/grade_early.log
+  verdict build/ci/grade_early.log
 }
 
 early_signoff() {
@@ -59,11 +80,17 @@ early_signoff() {
 mkdir -p build/ci
 step function function_checks
 step eco-patches eco_function_start
+step grade-flow-start grade_flow_start
 step flow make place
 step flow-checks make flow-checks
 step equivalence make equiv-placed
 step early early_signoff
 step floorplan make check_floorplan
+step grade-flow grade_flow_wait
+step grade-flow-checks make grade-flow-checks
+step grade-equivalence make grade-equiv-placed
+step grade-early grade_early_signoff
+step grade-floorplan make grade-check-floorplan
 step eco-function eco_function_wait
 step unit-tests python3 -m pytest -q tests
 
