@@ -38,7 +38,7 @@ signoff: all
 	$(MAKE) -k own-checks xcheck readback READBACK_REF=build/signoff/link_sync || status=1; \
 	$(MAKE) -k eco-own-checks eco-xcheck eco-readback || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k grade-own-checks grade-slvt-paths grade-xcheck grade-readback grade-paths || status=1; \
+	$(MAKE) -k grade-own-checks grade-slvt-paths grade-lef-compare grade-xcheck grade-readback grade-paths || status=1; \
 	exit $$status
 
 # between layouts

@@ -29,7 +29,7 @@ GRADE_VIEW_FILES = $(subst $(LAYOUT_DIR)/,$(GRADE_LAYOUT_DIR)/,$(VIEW_FILES) $(L
 
 .PHONY: grade grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-flow-checks \
   grade-check-floorplan grade-equiv-placed grade-equiv-routed grade-own-checks grade-xcheck grade-readback \
-  grade-paths grade-signoff-slack grade-slvt-paths
+  grade-paths grade-signoff-slack grade-slvt-paths grade-lef-compare
 
 grade: grade-views
 
@@ -100,3 +100,7 @@ grade-slvt-paths: grade-views
 	python3 scripts/slvt_paths.py --def $(GRADE_LAYOUT_DIR)/final.def --sdc $(GRADE_SDC_DIR)/func.sdc \
 	  --spef $(GRADE_LAYOUT_DIR)/link_sync_ss.spef --lef $(CHECK_LEFS) --libs $(CHECK_LIBS_SS) \
 	  --openroad $(OPENROAD) --threads 4 --work $(GRADE_DIR)/checks/slvt --json $(GRADE_DIR)/checks/slvt.json
+
+# the grade's abstract against release 1.1's, in outline and pins
+grade-lef-compare: grade-views eco-views
+	python3 scripts/lef_compare.py $(ECO_LAYOUT_DIR)/link_sync.lef $(GRADE_LAYOUT_DIR)/link_sync.lef

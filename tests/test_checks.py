@@ -216,3 +216,23 @@ def test_slvt_paths_bad(case, says):
 def test_slvt_paths_missing_input():
     code, output = run("slvt_paths.py", "--def", CASES / "missing.def")
     assert code == 1 and "missing input" in output, output
+
+
+# abstract against the release's
+
+def test_lef_compare_same_pins():
+    code, output = run("lef_compare.py", CASES / "lef_compare" / "reference.lef",
+                       CASES / "lef_compare" / "other_obstruction.lef")
+    assert code == 0, output
+
+
+@pytest.mark.parametrize("case, says", [
+    ("pin_layer", "pin cfg_ack"),
+    ("outline", "outline 136.08 x 190.89 um"),
+    ("missing_pin", "pin cfg_ack missing"),
+])
+def test_lef_compare_differs(case, says):
+    code, output = run("lef_compare.py", CASES / "lef_compare" / "reference.lef",
+                       CASES / "lef_compare" / f"{case}.lef")
+    assert code == 1, output
+    assert says in output, output
