@@ -85,8 +85,10 @@
       "+test=sweep",
       "+test=realign",
       "+test=window",
-      "+test=status"
-    ]
+      "+test=status",
+      "+test=registers +period_ns=1.0"
+    ],
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
   "model": "build/eco/src/model/link_sync_model.py",

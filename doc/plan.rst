@@ -1399,6 +1399,23 @@ cells with every flop as its scan twin, against 6,092.3 um2 for release 1.0, so
 it starts at 46.03% against 45.99%. The floorplan check holds the starting
 utilization to 46% within half a point, which leaves 116 um2 more.
 
+Testbench at 909 ps
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs the testbench of release 1.1 unchanged, at the period that
+sign-off gives it from the grade's design file (``designs/link_sync_1100.json``).
+Two properties of the bench need that file to say more than release 1.1's does.
+The bench is written in a 1 ps time precision, in which half of 909 ps cannot be
+represented, so the core clock ran at 910 ps against a ``clk_cfg`` of 9,090 ps.
+The bench schedules its register port work in whole ``clk_cfg`` periods of ten
+core cycles, so the barrier run's forced arrivals then slipped by a cycle and it
+failed three of its checks. The design file therefore builds the bench at a time
+precision of 100 fs, in which both clocks are exact. The bench also derives
+``clk_cfg`` as ten core periods, so at 909 ps every run clocks the register port
+at 9.09 ns. One more run, ``test=registers`` at ``+period_ns=1.0``, clocks it at
+its 10 ns, and runs the core at the release period. No run clocks the core at
+909 ps against a ``clk_cfg`` of 10 ns.
+
 RTL patch
 ~~~~~~~~~
 
