@@ -57,10 +57,11 @@ grade-equiv-placed: grade-place
 grade-equiv-routed: grade-views
 	$(GRADE_MAKE) equiv-routed EQUIV_DIR=$(GRADE_DIR)/equiv EQUIV_ROUTED=$(GRADE_LAYOUT_DIR)/$(TOP).v
 
-# own checks of the grade layout; the outline and its starting utilization are the release's
+# own checks of the grade layout, with the starting utilization of its own netlist on the frozen outline
 GRADE_CHECKS = LAYOUT_DEF=$(GRADE_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(GRADE_LAYOUT_DIR)/link_sync.v \
   LAYOUT_SPEF=$(GRADE_LAYOUT_DIR)/link_sync_ss.spef LAYOUT_SPEF_FF=$(GRADE_LAYOUT_DIR)/link_sync_ff.spef \
-  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc SCAN_CHAINS=$(GRADE_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(GRADE_DIR)/checks
+  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REPORT=$(GRADE_FLOW_DIR)/floorplan.log \
+  SCAN_CHAINS=$(GRADE_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(GRADE_DIR)/checks
 grade-own-checks: grade-views
 	$(MAKE) --no-print-directory -k own-checks $(GRADE_CHECKS)
 
@@ -104,3 +105,20 @@ grade-slvt-paths: grade-views
 # the grade's abstract against release 1.1's, in outline and pins
 grade-lef-compare: grade-views eco-views
 	python3 scripts/lef_compare.py $(ECO_LAYOUT_DIR)/link_sync.lef $(GRADE_LAYOUT_DIR)/link_sync.lef
+
+# worst setup into every endpoint of a placed layout by class, ideal clocks and placement
+# parasitics at SS: flow folder, constraints, output folder
+PLACED_LIBS = $(filter-out %SLVT_SS_nldm_211120.lib.gz %SLVT_SS_nldm_220122.lib.gz %SLVT_SS_nldm_220123.lib,$(CHECK_LIBS_SS))
+define placed_classes
+	@mkdir -p $(3)
+	SLACK_LEFS="$(CHECK_LEFS)" SLACK_LIBS="$(PLACED_LIBS)" SLACK_DEF=$(1)/placed.def SLACK_SDC=$(2) \
+	  SLACK_RC=$(PLATFORM_DIR)/setRC.tcl SLACK_REPORT=$(3)/endpoints.tsv $(OPENROAD) -exit -no_init -threads 1 \
+	  scripts/endpoint_slacks.tcl > $(3)/endpoints.log 2>&1 || (tail -20 $(3)/endpoints.log; false)
+	python3 scripts/slvt_paths.py --report $(3)/endpoints.tsv --rows endpoints
+endef
+
+.PHONY: placed-classes grade-placed-classes
+placed-classes: place
+	$(call placed_classes,$(FLOW_DIR),constraints/func.sdc,build/checks/placed)
+grade-placed-classes: grade-place
+	$(call placed_classes,$(GRADE_FLOW_DIR),$(GRADE_SDC_DIR)/func.sdc,$(GRADE_DIR)/checks/placed)

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--libs", nargs="+", default=[])
     parser.add_argument("--suffix", default="_SL")
     parser.add_argument("--report", help="read this table in place of running the timer")
+    parser.add_argument("--rows", default="SLVT cells", help="what a row of the table is, for the printout")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -118,8 +119,8 @@ def main():
                         "worst_slack_ps": worst["slack_ps"] if worst else None,
                         "worst_start": worst["start"] if worst else None,
                         "worst_end": worst["end"] if worst else None})
-    print(f"{len(rows)} SLVT cells")
-    print(f"{'class':32} {'cells':>6} {'worst ps':>9}  worst path")
+    print(f"{len(rows)} {options.rows}")
+    print(f"{'class':32} {'rows':>6} {'worst ps':>9}  worst path")
     for entry in summary:
         slack = "" if entry["worst_slack_ps"] is None else f"{entry['worst_slack_ps']:+.1f}"
         path = "" if entry["worst_end"] is None else f"{entry['worst_start']} to {entry['worst_end']}"

@@ -23,8 +23,8 @@ proc path_row {path} {
   set start_clock [get_property $path startpoint_clock]
   set end_clock [get_property $path endpoint_clock]
   list [format %.1f [get_property $path slack]] \
-    [get_full_name [get_property $path startpoint]] [expr {$start_clock eq "" ? "" : [get_name $start_clock]}] \
-    [get_full_name [get_property $path endpoint]] [expr {$end_clock eq "" ? "" : [get_name $end_clock]}]
+    [get_full_name [get_property $path startpoint]] [expr {$start_clock in {"" NULL} ? "" : [get_name $start_clock]}] \
+    [get_full_name [get_property $path endpoint]] [expr {$end_clock in {"" NULL} ? "" : [get_name $end_clock]}]
 }
 
 # the worst paths into every endpoint name most cells at once, the worst first
