@@ -65,9 +65,10 @@
     }
   ],
   "bench": {
-    "top": "link_sync_tb",
+    "top": "link_sync_1100_tb",
     "files": [
-      "build/eco/src/tb/link_sync_tb.sv"
+      "build/eco/src/tb/link_sync_tb.sv",
+      "tb/link_sync_1100_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -86,7 +87,7 @@
       "+test=realign",
       "+test=window",
       "+test=status",
-      "+test=registers +period_ns=1.0"
+      "+test=workload +cfg_period_ns=10"
     ],
     "timescale": "1ns/100fs"
   },

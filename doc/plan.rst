@@ -1404,17 +1404,27 @@ Testbench at 909 ps
 
 The grade runs the testbench of release 1.1 unchanged, at the period that
 sign-off gives it from the grade's design file (``designs/link_sync_1100.json``).
-Two properties of the bench need that file to say more than release 1.1's does.
+Two properties of the bench need more than release 1.1's design file gives.
+
 The bench is written in a 1 ps time precision, in which half of 909 ps cannot be
 represented, so the core clock ran at 910 ps against a ``clk_cfg`` of 9,090 ps.
 The bench schedules its register port work in whole ``clk_cfg`` periods of ten
 core cycles, so the barrier run's forced arrivals then slipped by a cycle and it
 failed three of its checks. The design file therefore builds the bench at a time
-precision of 100 fs, in which both clocks are exact. The bench also derives
-``clk_cfg`` as ten core periods, so at 909 ps every run clocks the register port
-at 9.09 ns. One more run, ``test=registers`` at ``+period_ns=1.0``, clocks it at
-its 10 ns, and runs the core at the release period. No run clocks the core at
-909 ps against a ``clk_cfg`` of 10 ns.
+precision of 100 fs, in which both clocks are exact.
+
+The bench also derives ``clk_cfg`` as ten core periods, so at 909 ps it clocks the
+register port at 9.09 ns, faster than the 10 ns that the grade signs off.
+Sign-off's power check needs a workload whose busiest clock runs at its signed-off
+period and whose other clocks are never faster, so no run of the bench alone
+can serve it. The grade's bench top is therefore a wrapper
+(``tb/link_sync_1100_tb.sv``) that holds the release bench unchanged and, when a
+run gives ``+cfg_period_ns``, drives its ``clk_cfg`` from a clock of its own.
+Every run of release 1.1 runs through the wrapper as before. A twelfth run,
+``test=workload`` with ``+cfg_period_ns=10``, runs the core and receive clocks at
+909 ps against ``clk_cfg`` at 10 ns, and it is the power workload. It is the only
+run with the two clocks apart. The runs that count ``clk_cfg`` cycles against core
+cycles keep the fixed ratio.
 
 RTL patch
 ~~~~~~~~~

@@ -96,5 +96,7 @@ start = "build/eco/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade replaces the release 1.1 views in the same place of the chip floorplan, so its outline, ports and pins stay those of release 1.1"
 
+# the workload with the register port on its own 10 ns clock, as the grade signs it off
 [power]
 mode = "func"
+workload = "test=workload,cfg_period_ns=10"
