@@ -76,12 +76,72 @@ for those in the following table.
      - 1.14% and 1.11%
      - 1.14% and 1.11%
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is a second grade of release 1.1 for chips whose link PHYs run their
+word clock at 1.1 GHz. ``clk_core``, ``clk_rxa`` and ``clk_rxb`` run at 909 ps, and
+``clk_cfg`` and scan shift stay at 100 MHz. Function, registers, latencies and
+port budgets in absolute terms are those of release 1.1. The outline, pin shapes,
+pin order, supply straps and modes are those of the release 1.1 layout, so the
+chip swaps views and changes nothing else (``make grade-lef-compare`` holds the
+abstract to release 1.1's). Inside, the block was synthesized and laid out again,
+so its cells, placement, clock trees and scan chains are its own.
+
+The chip takes the grade's views from ``build/grade_1100/layout/``, with the same
+names and formats as in the table below. What differs for the chip:
+
+- The SDC files define the three fast clocks at 909 ps with 27.3 ps of setup
+  uncertainty, bound the crossings at 909 ps, and give the scan ports 40% of
+  909 ps (363.6 ps) in ``func``. Every other budget is unchanged.
+- The block contains SLVT cells (3,597 of 47,466), so its GDS has the SLVT
+  implant layer and its physical netlist names SLVT cells and fillers. The chip's
+  DRC, LVS and fill must take the SLVT library of the kit.
+- Power on the workload at SS is 145.5 mW against 132.6 mW, and the static drop
+  inside the block is 1.28% against 1.14%, both estimates on the memories'
+  typical views. The chip's share of the 2% drop budget shrinks by the
+  difference.
+- Hold slack is +5.8 ps at FF, on ``cfg_req`` into the register port, where
+  release 1.1 had +5.5 ps on ``rxa_word``. The same 8 ps hold uncertainty applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run ``rel11``)
+     - Release 1.2 (run ``grade_whole3``)
+   * - Period of the fast clocks
+     - 1,000 ps
+     - 909 ps
+   * - Worst setup slack, SS
+     - +31.5 ps
+     - +29.5 ps
+   * - Worst hold slack, FF
+     - +5.5 ps
+     - +5.8 ps
+   * - ``clk_core`` insertion at SS (own check)
+     - 252.2 ps
+     - 250.6 ps
+   * - ``clk_core`` skew outside the groups (own check)
+     - 26.3 ps
+     - 22.1 ps
+   * - Standard cells, SLVT among them
+     - 47,659, none
+     - 47,466, 3,597
+   * - Power on the workload, SS
+     - 132.6 mW
+     - 145.5 mW
+   * - Static IR drop, VDD
+     - 1.14%
+     - 1.28%
+
 Hand-off views
 --------------
 
 ``make`` builds the layout, writes the views into ``build/layout/`` (the make
 variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. It then builds
-the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``.
+the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``,
+and the 1.1 GHz grade into ``build/grade_1100/layout/``.
 ``make eco``, a timing-repair ECO that is not part of either release, writes the
 release 1.0 files again from its own database.
 

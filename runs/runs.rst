@@ -338,3 +338,103 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,180
      - ``release-1.1.rst``
+   * - ``gsyn1`` (synthesis at 909 ps, medium effort)
+     - ``6bb8481`` without its effort line
+     - synthesis
+     - -0.2356 (estimate)
+     - -5.669
+     - -
+     - -
+     - -
+     - 10,690 (Liberty)
+     - ``grade-1100.rst``
+   * - ``gsyn2`` (synthesis at 909 ps, high effort)
+     - ``6bb8481``
+     - synthesis
+     - -0.0296 (estimate)
+     - -1.042
+     - -
+     - -
+     - -
+     - 10,576 (Liberty)
+     - ``grade-1100.rst``
+   * - ``grade1``
+     - ``6bb8481``
+     - global route, stopped at the fill
+     - +0.0229
+     - 0
+     - +0.0100
+     - 0 (102 edges over, all with free tracks)
+     - -
+     - -
+     - ``grade-1100.rst``
+   * - ``grade2``
+     - ``913cbab``
+     - finished
+     - +0.0250
+     - 0
+     - +0.0070
+     - 0
+     - 0
+     - 7,112
+     - ``grade-1100.rst``
+   * - ``grade_slack`` (sign-off ``--only slack,electrical``)
+     - ``913cbab``, the layout of ``grade2``
+     - slack
+     - +0.0295
+     - 0
+     - +0.0058
+     - -
+     - -
+     - 7,112
+     - ``grade-1100.rst``
+   * - ``grade_whole1`` (sign-off, stopped)
+     - ``034070a`` with the fill change of ``913cbab``
+     - bench failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,112
+     - ``grade-1100.rst``
+   * - ``grade_bench1``, ``grade_bench2`` (sign-off ``--only bench``)
+     - trial design files on ``034070a``, the second committed as ``913cbab``
+     - bench, 16 and 18 of 18 items
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``grade-1100.rst``
+   * - ``grade_whole2`` (sign-off)
+     - ``913cbab``, the layout of ``grade2``
+     - sign-off, power and IR failed
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``grade-1100.rst``
+   * - ``grade_power1``, ``grade_power2`` (sign-off ``--only design,bench,power,ir``)
+     - trial configurations on ``8c8f623``, the second committed as ``41b277d``; the layout of ``grade2``
+     - power and IR, failed and passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,112
+     - ``grade-1100.rst``
+   * - ``grade_whole3`` (sign-off, ``--record``)
+     - ``41b277d``, the layout of ``grade2``
+     - SIGNOFF PASS, 29 checks
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``grade-1100.rst``

@@ -16,6 +16,23 @@ link_sync,setup_slack_ns,0.031464
 link_sync,synth_cells,35586
 link_sync,timed_endpoints,38339
 link_sync,wire_length_um,488506
+link_sync_1100,bench_cycles,3000
+link_sync_1100,bench_cycles_per_step,2
+link_sync_1100,bench_lane_bits_per_cycle,64
+link_sync_1100,bench_release_latency_cycles,4
+link_sync_1100,cell_area_um2,7112.31
+link_sync_1100,core_area_um2,24546.9
+link_sync_1100,die_area_um2,25939.6
+link_sync_1100,excepted_endpoints,1162
+link_sync_1100,exceptions,14
+link_sync_1100,hold_slack_ns,0.005761
+link_sync_1100,max_delays_ns,0.909
+link_sync_1100,period_ns,0.909
+link_sync_1100,power_mw,145.497
+link_sync_1100,setup_slack_ns,0.029456
+link_sync_1100,synth_cells,35910
+link_sync_1100,timed_endpoints,38659
+link_sync_1100,wire_length_um,512214
 link_sync_eco,bench_cycles,3000
 link_sync_eco,bench_cycles_per_step,2
 link_sync_eco,bench_lane_bits_per_cycle,64
