@@ -52,5 +52,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png doc/link_sync_eco.png
+picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png
 .PHONY: picture

@@ -94,7 +94,12 @@ doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
 # the grade's layout is made by its own make, ahead of its offsets
 ifndef GRADE_SETTINGS
 $(GRADE_LAYOUT_DIR)/final.def: | grade-layout
+$(GRADE_LAYOUT_DIR)/link_sync.png: | grade-views
 endif
+
+# small copy of the grade's layout picture
+doc/link_sync_1100.png: $(GRADE_LAYOUT_DIR)/link_sync.png
+	convert $< -resize 400x -colors 64 PNG8:$@
 
 # the worst setup path through every slvt cell, by class
 grade-slvt-paths: grade-views

@@ -7,6 +7,9 @@ out with the release stages on the release 1.1 outline, macros, grid and pins
 Timing from synthesis and from the flow's own stages is an estimate of those
 tools; only the sign-off runs give sign-off figures.
 
+.. image:: ../doc/link_sync_1100.png
+   :alt: routed layout of the 1.1 GHz grade, the lane buffers in four columns on the west side and the schedule RAMs near the centre, as in release 1.1
+
 Synthesis
 ---------
 
@@ -192,6 +195,31 @@ Static IR drop, VDD    1.14% (7.2 mV)            1.28% (8.1 mV)
 
 The SLVT cells add about 0.26 mW of leakage, which the cells of release 1.1
 (LVT and RVT only) did not have. The memories' leakage is 2.32 mW in both.
+
+Own checks and read-back
+------------------------
+
+On the ``grade2`` layout, ``make grade-own-checks`` passed the clock, clock
+wiring, cell mix, floorplan and scan shift checks (all 16 chains, 125 to 605
+flops), ``make grade-lef-compare`` found the abstract's outline and 2,226 pins
+equal to release 1.1's, ``make grade-equiv-routed`` proved the routed netlist
+equal to the patched RTL with the scan enable held at 0, and the X check of the
+patched sources passed. ``make grade-readback`` against run ``grade_whole3``
+failed on one interface:
+
+.. code-block:: text
+
+   fault: func setup at ss: register port inputs, parent slack 5298.5 ps against signoff 5311.9 ps, tolerance 10 ps
+   fault: func setup at ss: register port inputs, parent slack 5298.5 ps against block 5306.8 ps, tolerance 5 ps
+   readback: FAIL, 4 faults
+
+The other two faults are the same figures in ``shift``. In the parent the view
+gives ``cfg_addr[11]`` a library setup time of 325.9 ps against ``clk_cfg``. The
+parent's reference latency for ``clk_cfg`` (81.4 ps, from sign-off) is 6.6 ps
+above the flow's mean register arrival, as in release 1.1, where the same
+interface agrees within 0.2 ps, so that difference does not explain it. The
+view is the pessimistic side, on a path with 5.3 ns of margin. The cause was
+not found, and the miss stands in ``signoff/pending``.
 
 Not checked here
 ----------------
