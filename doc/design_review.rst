@@ -285,3 +285,31 @@ were fixed in the plan before the grade's flow ran past its first clock tree.
      - minor
      - The grade's synthesized area (6,101.7 um2, 46.03%) is in the plan.
      - Grade ``check_floorplan``, CI
+
+Found by sign-off in the grade
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G10
+     - The release bench in 1 ps precision at ``+period_ns=0.909`` rounds the core's half period to 455 ps, while ``clk_cfg`` keeps 9,090 ps, so ten core cycles no longer fill one ``clk_cfg`` period and run ``test=barrier`` fails three checks (run ``grade_whole1``).
+     - serious
+     - The grade's design file builds the bench at 100 fs, in which both clocks are exact.
+     - Grade sign-off ``bench``, ``coverage``, ``mutants``
+   * - G11
+     - The release bench clocks ``clk_cfg`` at ten core periods, 9.09 ns at the grade's period, so no run applies the specified 10 ns and sign-off's power check refuses the workload (run ``grade_whole2``), which leaves IR drop unmeasured.
+     - serious
+     - The grade's bench top wraps the release bench unchanged and gives ``clk_cfg`` a clock of its own when a run asks for it. The workload run at 909 ps with ``clk_cfg`` at 10 ns is the power workload.
+     - Grade sign-off ``bench``, ``power``, ``ir``
+   * - G12
+     - The read-back of the grade's views finds the register port inputs 8.4 ps pessimistic against the block's own timing, over the 5 ps tolerance.
+     - minor
+     - None found; listed in ``signoff/pending``.
+     - ``make grade-readback``

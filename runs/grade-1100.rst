@@ -213,13 +213,19 @@ failed on one interface:
    fault: func setup at ss: register port inputs, parent slack 5298.5 ps against block 5306.8 ps, tolerance 5 ps
    readback: FAIL, 4 faults
 
-The other two faults are the same figures in ``shift``. In the parent the view
-gives ``cfg_addr[11]`` a library setup time of 325.9 ps against ``clk_cfg``. The
-parent's reference latency for ``clk_cfg`` (81.4 ps, from sign-off) is 6.6 ps
-above the flow's mean register arrival, as in release 1.1, where the same
-interface agrees within 0.2 ps, so that difference does not explain it. The
-view is the pessimistic side, on a path with 5.3 ns of margin. The cause was
-not found, and the miss stands in ``signoff/pending``.
+The other two faults are the same figures in ``shift``. In the block the path
+runs from ``cfg_addr[11]`` through its input buffer, two OR4x1, an AO32x1 and an
+OA33x2 to ``register_port.request_level``, 354.7 ps inside the block, against a
+capture clock that arrives 57.9 ps after the clock pin at the early derate. In
+the parent the view gives ``cfg_addr[11]`` a library setup time of 325.9 ps
+against ``clk_cfg``. With the 3.4 ps up to the pin, that is 7.6 ps more than the
+block's 354.7 ps of data path less its 57.9 ps of capture clock plus the flop's
+25 ps of setup, and the parent's clock reaches the pin 0.8 ps earlier, which
+makes up the 8.4 ps. Both sessions launch from the same 81.4 ps reference
+latency. Why the view's arc is 2.1% over the path that it models was not found.
+The same interface of release 1.1 agrees within 0.2 ps. The view is the
+pessimistic side, on a path with 5.3 ns of margin, and the miss stands in
+``signoff/pending``.
 
 Not checked here
 ----------------
