@@ -438,3 +438,43 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,112
      - ``grade-1100.rst``
+   * - ``rel12_base`` (``make signoff`` from a fresh clone, release 1.0 configuration)
+     - ``13e681d``
+     - SIGNOFF PASS, 29 checks
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.2.rst``
+   * - ``rel12_eco`` (``make signoff`` from a fresh clone, release 1.1 configuration)
+     - ``13e681d``
+     - SIGNOFF PASS, 30 checks
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.2.rst``
+   * - ``rel12`` (``make signoff`` from a fresh clone, grade configuration)
+     - ``13e681d``
+     - SIGNOFF PASS, 30 checks
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.2.rst``
+   * - ``rel12_release`` (sign-off ``--release``, grade configuration)
+     - ``13e681d``, the layout of ``rel12``
+     - release bars, SIGNOFF PASS
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.2.rst``
