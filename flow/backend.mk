@@ -6,7 +6,10 @@ endif
 
 LAYOUT_DIR ?= build/layout
 CTS_ARGS ?=
-export LAYOUT_DIR CTS_ARGS
+# commands of a configuration's own for its timing views, from tools/: none for releases 1.0
+# and 1.1, whose views stay as released
+VIEW_HOOK ?=
+export LAYOUT_DIR CTS_ARGS VIEW_HOOK
 
 BACKEND_COMMON = flow/settings.tcl flow/corners.tcl flow/timing.tcl $(SDC_FILES)
 KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -52,7 +55,7 @@ $(LAYOUT_DIR)/link_sync_%.sdc: $(LAYOUT_DIR)/final.def flow/write_sdc.tcl flow/c
 
 # timing views, one mode and corner a session; the abstract comes with func at ss
 define timing_view
-$(LAYOUT_DIR)/link_sync_$(1).lib $(4) &: $(LAYOUT_DIR)/link_sync_$(2).sdc flow/views.tcl flow/corners.tcl
+$(LAYOUT_DIR)/link_sync_$(1).lib $(4) &: $(LAYOUT_DIR)/link_sync_$(2).sdc flow/views.tcl flow/corners.tcl $(VIEW_HOOK)
 	TIMING_MODE=$(2) TIMING_CORNER=$(3) $$(LAYOUT_RUN) flow/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1 || (tail -20 $(VIEW_LOGS)/views_$(1).log; false)
 endef
 

@@ -11,6 +11,8 @@ GRADE_SDC_FILES := constraints/common.sdc constraints/scan_ports.sdc $(sort $(wi
 GRADE_SIGNOFF_CONFIG := signoff/link_sync_1100.toml
 GRADE_KIT_LEF = $(KIT_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GRADE_KIT_GDS = $(KIT_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the grade's views time the inputs of a gate one by one, as sign-off and a parent's timer do
+GRADE_VIEW_HOOK := tools/view_timing.tcl
 
 # inside the grade's own make, every stage also hashes the grade's settings
 ifdef GRADE_SETTINGS
@@ -22,7 +24,8 @@ GRADE_VARS = GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_DIR=$(GRADE_FLOW_DIR) LA
   DESIGN_JSON=$(GRADE_DESIGN_JSON) SDC_FILES="$(GRADE_SDC_FILES)" \
   FLOW_COMMON="tools/tools.mk flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS_FILE)" \
   BACKEND_COMMON="flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(GRADE_SDC_FILES)" \
-  KIT_LEF="$(GRADE_KIT_LEF)" KIT_GDS="$(GRADE_KIT_GDS)" EQUIV_FLAVORS="LVT RVT SLVT"
+  KIT_LEF="$(GRADE_KIT_LEF)" KIT_GDS="$(GRADE_KIT_GDS)" EQUIV_FLAVORS="LVT RVT SLVT" \
+  VIEW_HOOK=$(GRADE_VIEW_HOOK)
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARS)
 
 GRADE_VIEW_FILES = $(subst $(LAYOUT_DIR)/,$(GRADE_LAYOUT_DIR)/,$(VIEW_FILES) $(LAYOUT_DIR)/link_sync.png)

@@ -17,6 +17,11 @@ read_sdc $undriven
 file delete $undriven
 read_spef $layout_dir/link_sync_$corner.spef
 
+# a configuration's own commands for its views, from tools/ (VIEW_HOOK in flow/backend.mk)
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
+
 set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 write_timing_model -library_name link_sync_$view $layout_dir/link_sync_$view.lib
 if {$mode eq "func" && $corner eq "ss"} {

@@ -1,7 +1,7 @@
 #!/bin/bash
-# every landing: function checks of release 1.0 and of the eco, the flows of release
-# 1.0 and of the 1.1 GHz grade through placement, the proofs of their netlists, early
-# sign-off, the floorplan targets and the unit tests
+# every landing: function checks of release 1.0 and of the eco, the grade's bench at
+# 909 ps, the flows of release 1.0 and of the 1.1 GHz grade through placement, the
+# proofs of their netlists, early sign-off, the floorplan targets and the unit tests
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -32,6 +32,22 @@ function_checks() {
     > build/ci/function.log 2>&1
   tail -n 25 build/ci/function.log
   verdict build/ci/function.log
+}
+
+# the grade's bench at 909 ps, on the patched sources, beside the function checks of
+# release 1.0, which take eight jobs
+grade_bench_start() {
+  make eco-src > build/ci/eco_src.log 2>&1 || { tail -n 20 build/ci/eco_src.log; return 1; }
+  signoff run signoff/link_sync_1100.toml --only lock,bench --out build/ci/grade_bench -j 7 \
+    > build/ci/grade_bench.log 2>&1 &
+  grade_bench_pid=$!
+}
+
+grade_bench_wait() {
+  [ -n "$grade_bench_pid" ] || return 1
+  wait "$grade_bench_pid"
+  tail -n 8 build/ci/grade_bench.log
+  verdict build/ci/grade_bench.log && grep -q '^PASS  bench' build/ci/grade_bench.log
 }
 
 # the eco's checks run beside the flow steps, which take four threads
@@ -78,7 +94,9 @@ early_signoff() {
 }
 
 mkdir -p build/ci
+step grade-bench-start grade_bench_start
 step function function_checks
+step grade-bench grade_bench_wait
 step eco-patches eco_function_start
 step grade-flow-start grade_flow_start
 step flow make place
