@@ -311,5 +311,5 @@ Found by sign-off in the grade
    * - G12
      - The read-back of the grade's views finds the register port inputs 8.4 ps pessimistic against the block's own timing, over the 5 ps tolerance.
      - minor
-     - None found; listed in ``signoff/pending``.
+     - The router's timer, which writes the views, times the inputs of a gate that carry one signal as switching together, and sign-off and the parent's timer do not: the view's arc of ``cfg_addr[11]`` was 7.6 ps over its path. The grade's views are now written with such inputs timed one by one (``tools/view_timing.tcl``), and the interface agrees within 0.1 ps (run ``grade_readback2``).
      - ``make grade-readback``

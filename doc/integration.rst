@@ -103,6 +103,13 @@ names and formats as in the table below. What differs for the chip:
   difference.
 - Hold slack is +5.8 ps at FF, on ``cfg_req`` into the register port, where
   release 1.1 had +5.5 ps on ``rxa_word``. The same 8 ps hold uncertainty applies.
+- The grade's Liberty views time the inputs of a gate that carry one signal one
+  by one, as the block's sign-off does. The router's own timer would time them
+  as switching together, which lengthened the arc of ``cfg_addr[11]`` by 7.6 ps.
+  A chip timer that counts such switching inside its own logic gets none of it
+  from inside the block, as in the block's sign-off. The views of releases 1.0
+  and 1.1 were written with the router's default and are unchanged; their
+  read-back passes with it (``runs/readback.rst``, ``runs/grade-1100.rst``).
 
 .. list-table::
    :header-rows: 1

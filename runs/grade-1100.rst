@@ -222,10 +222,24 @@ against ``clk_cfg``. With the 3.4 ps up to the pin, that is 7.6 ps more than the
 block's 354.7 ps of data path less its 57.9 ps of capture clock plus the flop's
 25 ps of setup, and the parent's clock reaches the pin 0.8 ps earlier, which
 makes up the 8.4 ps. Both sessions launch from the same 81.4 ps reference
-latency. Why the view's arc is 2.1% over the path that it models was not found.
-The same interface of release 1.1 agrees within 0.2 ps. The view is the
-pessimistic side, on a path with 5.3 ns of margin, and the miss stands in
-``signoff/pending``.
+latency. The same interface of release 1.1 agrees within 0.2 ps.
+
+The cause was found in run ``grade_readback2``. Timing the path in the router's
+session that writes the views, from the same database, constraints and
+parasitics, gave the AO32x1 and the OA33x2 2.1 and 8.5 ps more than the block's
+read-back session. ``report_dcalc`` on the OA33x2 showed the same table values in
+both sessions, and in the router's one more line, "Inputs that switch together:
+delay 7.895": its timer times the inputs of a gate that carry one signal as
+switching together (``tools/README.rst``), and sign-off and the read-back time
+them one by one. The grade's views were written again with that off
+(``tools/view_timing.tcl``, sourced by ``flow/views.tcl`` for the grade only) from
+the unchanged layout of ``grade_whole3``. Of the five Liberty files 933 to 1,079
+lines changed. ``make grade-readback`` against ``grade_whole3`` then passed with
+no fault: the register port inputs read 5,306.9 ps in the parent against 5,306.8
+in the block and 5,311.9 in sign-off, and every other interface came out as
+before. The abstract LEF came out byte for byte as before. The views of releases
+1.0 and 1.1 are written with the router's default as released, and their
+read-back passes with it.
 
 Not checked here
 ----------------

@@ -478,3 +478,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,112
      - ``release-1.2.rst``
+   * - ``grade_readback2`` (the grade's views written again, ``make grade-readback``)
+     - ``e67524e``, the layout of ``grade_whole3``
+     - read-back passed, no fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,112
+     - ``grade-1100.rst``
