@@ -239,7 +239,14 @@ no fault: the register port inputs read 5,306.9 ps in the parent against 5,306.8
 in the block and 5,311.9 in sign-off, and every other interface came out as
 before. The abstract LEF came out byte for byte as before. The views of releases
 1.0 and 1.1 are written with the router's default as released, and their
-read-back passes with it.
+read-back passes with it. In probe ``rel11_readback_probe``, release 1.1's four
+read-back views were written with the same hook into a scratch folder and read
+back against the development build's sign-off of the release 1.1 configuration
+(``build/signoff/link_sync_eco``, whose setup, hold and power equal run
+``rel11``'s): it passed, and one interface moved by more
+than 0.05 ps, the DMA input's hold at FF, from 29.0 to 31.7 ps against 32.0 in the
+block. Release 1.1's views are thus up to 2.7 ps pessimistic on the interfaces,
+within the tolerance; they were not changed.
 
 Not checked here
 ----------------

@@ -488,3 +488,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - 7,112
      - ``grade-1100.rst``
+   * - ``rel11_readback_probe`` (release 1.1's views written with the grade's hook into a scratch folder, read back)
+     - ``e67524e``, the layout of ``rel11``
+     - read-back passed, no fault; views not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,180
+     - ``grade-1100.rst``
