@@ -41,23 +41,23 @@ placement parasitics, and sorts each endpoint's worst setup path into the classe
 of ``runs/worst-paths.rst``. ``make placed-classes`` does the same for release 1.0
 at 1.0 GHz. Neither layout has had timing repair at this point.
 
-=============================  ===================  ==================
+=============================  ====================  ==================
 Class                          Release 1.0, 1.0 GHz  Grade, 909 ps
-=============================  ===================  ==================
-lane write                     +29.2                +12.1
-lane read                      -87.5                +45.4
-steering crossbar              +83.5                +45.7
-register file and port         -21.4                +30.0
-latency FIFO                   +51.2                +89.8
-barrier loop                   +57.7                +53.6
-crossing bounds                +135.2               +85.5
-control, time base and resets  +84.8                +88.8
-east ports                     +207.5               +134.5
-north ports                    +355.1               +270.9
-schedule read (estimate)       +475.4               +330.8
-west ports                     +456.5               +377.8
-scan                           +241.7               +279.3
-=============================  ===================  ==================
+=============================  ====================  ==================
+lane write                     +29.2                 +12.1
+lane read                      -87.5                 +45.4
+steering crossbar              +83.5                 +45.7
+register file and port         -21.4                 +30.0
+latency FIFO                   +51.2                 +89.8
+barrier loop                   +57.7                 +53.6
+crossing bounds                +135.2                +85.5
+control, time base and resets  +84.8                 +88.8
+east ports                     +207.5                +134.5
+north ports                    +355.1                +270.9
+schedule read (estimate)       +475.4                +330.8
+west ports                     +456.5                +377.8
+scan                           +241.7                +279.3
+=============================  ====================  ==================
 
 Every class of the grade met at placement. The two classes that release 1.0
 missed there, and that the plan expected to miss by 30 to 57 ps at 909 ps, came
@@ -83,12 +83,12 @@ of them: 1,819 are on lane write paths (the CRC syndromes and receive times),
 1,088 on the crossbar, 320 on the register file and port, 164 on lane read and
 the rest spread over seven classes.
 
-=========  =================  ================  ==============  ============
-Run        Setup (flow)       Hold (flow)       Stage           DRC
-=========  =================  ================  ==============  ============
-``grade1`` +22.9 ps           +10.0 ps          fill, stopped   not routed
-``grade2`` +25.0 ps           +7.0 ps           finished        0
-=========  =================  ================  ==============  ============
+==========  =================  ================  ==============  ============
+Run         Setup (flow)       Hold (flow)       Stage           DRC
+==========  =================  ================  ==============  ============
+``grade1``  +22.9 ps           +10.0 ps          fill, stopped   not routed
+``grade2``  +25.0 ps           +7.0 ps           finished        0
+==========  =================  ================  ==============  ============
 
 The partial sign-off run ``grade_slack`` (``--only slack,electrical``) on the
 ``grade2`` layout gave +29.5 ps of setup at SS and +5.8 ps of hold at FF, and no

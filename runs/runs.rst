@@ -498,3 +498,53 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - 7,180
      - ``grade-1100.rst``
+   * - ``ci13`` (``.ci/run`` on a fresh clone)
+     - ``e67524e``
+     - 17 of 17 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.2.rst``
+   * - ``rel13_base`` (``make signoff`` from a fresh clone, release 1.0 configuration)
+     - ``e4cc4d0``
+     - SIGNOFF PASS, 28 checks (lock not applicable)
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.2.rst``
+   * - ``rel13_eco`` (``make signoff`` from a fresh clone, release 1.1 configuration)
+     - ``e4cc4d0``
+     - SIGNOFF PASS, 29 checks (lock not applicable)
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.2.rst``
+   * - ``rel13`` (``make signoff`` from a fresh clone, grade configuration)
+     - ``e4cc4d0``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.2.rst``
+   * - ``rel13_release`` (sign-off ``--release``, grade configuration)
+     - ``e4cc4d0``, the layout of ``rel13``
+     - release bars, SIGNOFF PASS
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.2.rst``
