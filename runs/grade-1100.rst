@@ -228,10 +228,10 @@ The cause was found in run ``grade_readback2``. Timing the path in the router's
 session that writes the views, from the same database, constraints and
 parasitics, gave the AO32x1 and the OA33x2 2.1 and 8.5 ps more than the block's
 read-back session. ``report_dcalc`` on the OA33x2 showed the same table values in
-both sessions, and in the router's one more line, "Inputs that switch together:
-delay 7.895": its timer times the inputs of a gate that carry one signal as
-switching together (``tools/README.rst``), and sign-off and the read-back time
-them one by one. The grade's views were written again with that off
+both sessions, and in the router's session a further delay of 7.9 ps for the
+gate's joint inputs (excerpt in ``tools/log_excerpts.rst``): its timer times the
+inputs of a gate that carry one signal as switching together
+(``tools/README.rst``), and sign-off and the read-back time them one by one. The grade's views were written again with that off
 (``tools/view_timing.tcl``, sourced by ``flow/views.tcl`` for the grade only) from
 the unchanged layout of ``grade_whole3``. Of the five Liberty files 933 to 1,079
 lines changed. ``make grade-readback`` against ``grade_whole3`` then passed with
