@@ -78,7 +78,9 @@ Its ``report.json`` has ``"release": true`` and nothing under ``not_run``.
 The landing check, ``.ci/run`` on a fresh clone of ``e67524e`` with an empty
 ``HOME`` (run ``ci13``; ``e4cc4d0`` differs from it in documents only): 17 steps
 passed and none failed, in 14 minutes 20 seconds, among them the grade's bench
-at 909 ps (18 of 18 items). It ran alone, before the build above.
+at 909 ps (18 of 18 items). It ran alone, before the build above. The same
+check on a fresh clone of ``478f0f6``, the records after the release commit,
+passed 17 of 17 steps in 14 minutes 19 seconds (run ``ci14``).
 
 Not run on this build: ``make readback-negative`` and ``make
 eco-xcheck-negative``.

@@ -548,3 +548,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,112
      - ``release-1.2.rst``
+   * - ``ci14`` (``.ci/run`` on a fresh clone)
+     - ``478f0f6``
+     - 17 of 17 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.2.rst``
