@@ -1435,3 +1435,285 @@ applied by ``make`` to a copy of the release 1.1 sources after the slot status
 patch, and the grade's design file, equivalence, X check and bench run would read
 that copy. The locked bench must pass on it unchanged. Release 1.1 keeps its own
 copy.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is the release 1.2 layout with a fabric of spare cells, so that a
+logic fix found after the base layers are made can be built from spares and
+metal alone. Function, timing constraints, outline, ports, pin shapes and pin
+order are those of release 1.2. The spares go into the free sites of the routed
+release 1.2 database. The fill is taken out, the spare groups are placed and
+legalised with every release cell locked, their tie nets are routed, and the fill
+is put back (``flow/spares.tcl``). No cell of release 1.2 is moved, resized or
+removed, and its clock tree, scan chains and routing stay as they are, except
+where the router has to move a neighbouring wire for a new pin.
+
+Fixes to serve
+~~~~~~~~~~~~~~
+
+The fabric is sized for the fixes that this design is most likely to need, and
+each kind of spare is there because one of them needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Example in this design
+     - Spares it takes
+   * - a changed register field or compare
+     - a new bit of ``LANE_ENABLE``, a changed window or parity compare
+     - a flop, its reset gate (AND2), a two-input multiplexer for the load, XOR2 or XNOR2 and a NAND or NOR to fold the compare
+   * - an output held or inverted
+     - ``east_valid`` held low while a lane is not aligned, an inverted ``dma_*`` request
+     - AND2, NOR2 or NAND2 to hold, an inverter or XOR2 to invert
+   * - a flop added to a pipeline stage
+     - one more stage on ``tx_arrive`` or on a slot flag
+     - a flop, an inverter for its QN output, buffers where hold needs delay
+   * - a changed select of the crossbar or the barrier mask
+     - a select bit decoded from another register, a mask bit forced
+     - the multiplexer, AOI21, OAI21, AOI22 and OAI22, NAND3 and NOR3 for the decode
+
+The kit has no multiplexer cell, and synthesis builds this design's multiplexers
+from AO22 and OA22 gates, so the spare multiplexer is an AO22 with one of the
+group's inverters on its select. The registers of this design are SDFHx1 scan
+flops without a reset pin, and synthesis builds each synchronous reset as a gate
+in front of D, so the spare flop is the same SDFHx1 and its reset is the spare
+AND2. Every drive is the one that the grade's netlist uses most for the kind. The
+fractional drives are left out, as in synthesis, because they crowd pin access.
+
+Group
+~~~~~
+
+Every group holds the same cells, so that any fix finds a complete set in the
+nearest group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.087
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 0.146
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 0.175
+   * - NAND3, NOR3
+     - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - 0.321
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.233
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.292
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 0.350
+   * - two-input multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - AND2 (flop reset)
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 0.087
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.729
+   * - tie cell
+     - ``TIELOx1_ASAP7_75t_R``
+     - 3
+     - 0.131
+   * - group
+     -
+     - 21
+     - 2.683
+
+All spares are RVT. RVT is the flavor of 81% of the grade's standard cells, so a
+spare mostly has the delay of the gates that a fix replaces or extends. The
+threshold voltage is set by the base layers and cannot be changed by a metal fix.
+SLVT is left out, because the fabric is already near the top of its area range
+and because SLVT is held to the paths that need it. A fix on an SLVT path pays for
+this: an RVT gate is 1.5 to 1.6 times slower than its SLVT twin at SS, 10 to 18 ps
+for each gate that it replaces (NAND2x1 27.0 against 17.0 ps, AO22x1 48.1 against
+29.7 ps, at 30 ps of slew and 2 fF).
+
+A group serves one new flop with its load multiplexer, reset gate and read-back
+gate (a flop, the AO22, the AND2, both inverters and an AOI21 or NAND2), or one
+changed compare or select. A wider change, such as a field of two bits, takes the
+second flop of the group and the multiplexer and reset gate of a neighbouring
+group, with the longer wire that this costs.
+
+The group holds no clock buffer and no clock gate. A fix that adds a flop clocks
+it from an existing leaf buffer of its clock tree, which adds one sink of 0.52 fF.
+The registers of this design take their enables through a multiplexer in front
+of D, and the tree's 48 clock gates gate whole units, so no fix of the kinds above
+needs a new clock gate.
+
+Reach and groups
+~~~~~~~~~~~~~~~~
+
+A fix takes its spare from the nearest group, so its signal leaves its register
+and comes back over about twice the distance to that group. The reach is set by
+the area. With every register within a Manhattan distance of 20 um of a group
+centre the design needs 78 groups, 2.94% of the standard-cell area, and with 15 um
+it would need 115, 4.3%, above the range that production blocks carry. Every register therefore
+lies within 20 um of a group centre (``spare_reach`` in
+``flow/spare_settings.tcl``).
+
+The detour is the price of the fix. The router's signal wire carries 0.173 fF/um.
+An x1 spare at SS drives 6.4 to 6.7 ps more for each fF (their Liberty tables,
+1.44 to 2.88 fF), about 1.1 ps for each um, and a BUFx2 3.7 ps/fF, about 0.64 ps
+for each um. A detour of 40 um therefore costs about 45 ps from an x1 spare, and
+about 26 ps where a spare buffer drives the long leg. At the largest distance to a
+spare of one kind, 28 um by the rule below, the round trip of 56 um costs about
+63 ps from an x1 spare, plus 10 to 17 ps at the next stage from the slower edge.
+A fix is therefore planned against the slack of its path at SS with a budget of
+about 45 ps for each spare stage at the reach, and up to 80 ps at the edge of the
+spread. The legaliser places the cells
+of a group round its centre, each within 8 um of it (``spare_spread``), so a
+register can lie up to 28 um from the nearest spare of one kind. The census
+measures that distance for every kind as well.
+
+The groups follow the data flow first (``flow/spare_groups.tcl``). Each stands at
+the median place of the registers that it serves, found by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Registers
+     - Count
+   * - ``lane_a0_write`` to ``lane_b7_write``
+     - each lane receiver and buffer writer, in the channel east of its lane buffer
+     - 16
+   * - ``lane_a0_read`` to ``lane_b7_read``
+     - each lane reader, with its read address and window check
+     - 16
+   * - ``crossbar_0`` to ``crossbar_3``
+     - the slot registers of the crossbar, in four parts from south to north
+     - 4
+   * - ``barrier``
+     - the barrier's flags, credits, step index and release
+     - 1
+   * - ``schedule``
+     - in the 12 um channel between the two schedule RAMs
+     - 1
+   * - ``register_file_0``, ``register_file_1``
+     - the register file, in two parts
+     - 2
+   * - ``register_port``, ``queue``
+     - the register port's core side and the latency FIFO
+     - 2
+   * - ``east_port_0`` to ``east_port_2``
+     - the ``east_*`` output and done input registers
+     - 3
+   * - ``north_port``
+     - the register port's ``clk_cfg`` registers and the ``tx_*`` registers
+     - 1
+
+A regular grid of 20 um stands behind them. A grid point gets a group only where
+a register lies farther than 20 um from every group before it, and a point over a
+macro gives way to the median place of the registers that it serves. A register
+that is still beyond the bound gets a group of its own. On the release 1.2
+database the script finds 46 groups along the data flow, 31 on the grid and one
+of its own, 78 in all, and the farthest register lies 19.4 um from a group centre.
+
+Size
+~~~~
+
+The 78 groups hold 1,404 spares and 234 tie cells, 209.3 um2 in all, which is
+2.94% of the 7,112.3 um2 of standard cells of release 1.2. Production blocks carry
+about 1% to 3%. The figure follows from the group and the reach above, and no
+spare is added to reach a size. The spares raise the routed utilization from 51.0%
+to 51.9% of the core, and they add their leakage to the power that sign-off reads,
+but no current of their own, since none of their inputs switches.
+
+Ties and marking
+~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through one of the three tie cells of its group,
+each of which serves at most 16 inputs, so that each tie net stays short and
+inside its group. A fix frees an input by cutting its wire from the tie net,
+without touching a rail. All inputs are tied low, so that one kind of tie cell
+serves the group and every spare output rests at a fixed value. The outputs are
+left open. The spares and their tie nets are marked not to be touched, the stage
+runs after the scan chains are stitched and after the last repair, and the fill
+is placed around them, so no spare joins a chain, a repair or the fill.
+
+The spare flop's clock input is tied low with its other inputs. With CLK, D, SE and
+SI all held, no node of the flop switches, and nothing in the tree sees it as a
+sink, so the clock tree of release 1.2 stays as it is. A fix cuts CLK from the tie
+net and joins it to the leaf buffer that clocks the registers it works with, in
+the region of the group. The sink adds 0.52 fF to that leaf, and the branch wire to
+it, up to 28 um at 0.145 fF/um for a clock wire, adds up to 4.1 fF more. 353 of the
+422 leaf buffers that drive registers are BUFx8 LVT cells, which drive 0.82 ps/fF
+at SS, so the leaf's other sinks arrive up to about 4 ps later at SS and the new
+flop up to about 4 ps after them. The fix's sign-off times every path on that leaf
+again. At FF the SDFHx1 gives 35 to 43 ps from clock to QN and
+needs at most 8 ps of hold on D, against 8 ps of hold uncertainty, so a path
+between flops of one leaf through at least one spare gate meets hold with about
+20 ps to spare. Between leaves that differ by more than that, the group's buffers
+add 13 to 19 ps each at FF. The scheduled offsets are on the memories' clock pins
+only, never on registers. Out of a memory, the 218 ps access of its view covers a
+launch up to 150 ps early, and into a memory the early capture makes hold easier.
+
+An RVT cell draws no threshold-voltage layer, and the SLVT layer of an SLVT cell
+ends at the cell's boundary, so an RVT spare can abut an SLVT cell. The kit's one
+rule on these layers forbids layers of two flavors to overlap. The fill that goes
+back after the spares takes fillers of the flavor of the cells beside it, as in
+the grade. The legaliser keeps the placement rules, ``check_placement`` runs after
+the fill in the stage, and sign-off's DRC reads the result.
+
+Sign-off goals
+~~~~~~~~~~~~~~
+
+The spare base is signed off with the limits of the grade at 909 ps
+(``signoff/link_sync_1100_spare.toml``). Its ``[frozen]`` table keeps ports, pins,
+pin order, outline, placement, clock tree and logic against the release 1.2
+layout, with the spares and tie cells (``spare_*``) as the only exception. The
+goals were set from this plan before the first sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - cells added
+     - at most 1,638
+     - the 78 groups of 21 cells
+   * - cells removed, resized, moved
+     - 0
+     - no release cell changes
+   * - nets routed again
+     - at most 1,000
+     - the 234 tie nets, and the release nets that the router moves to reach the new pins; a run of the stage before the first sign-off run met 333 spacing and short violations in its first detailed-route pass, and the bound allows about two moved nets for each of them with a margin
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix is made on a copy of the spare base. Its logic is synthesized from the
+fixed RTL and compared with the release netlist. The few cells that change are
+mapped onto spares of the nearest groups by kind. On the database each chosen
+spare's input is cut from its tie net and joined to the signals of the fix, and
+the nets whose pins changed lose their wires and are routed again, with every
+cell, the fill and the rest of the wiring left in place. The result is signed off
+with ``base_layers`` frozen against the spare base, so that only the masks of the
+metal and via layers named in ``layers`` may change. ``make spare-trial`` builds
+such a change that keeps the function (``runs/spare-trial.rst``).
