@@ -313,3 +313,61 @@ Found by sign-off in the grade
      - minor
      - The router's timer, which writes the views, times the inputs of a gate that carry one signal as switching together, and sign-off and the parent's timer do not: the view's arc of ``cfg_addr[11]`` was 7.6 ps over its path. The grade's views are now written with such inputs timed one by one (``tools/view_timing.tcl``), and the interface agrees within 0.1 ps (run ``grade_readback2``).
      - ``make grade-readback``
+
+Findings on the spare plan
+--------------------------
+
+The spare section of the plan was read against the requirements by a reviewer who
+had no part in it, with the kit's Liberty, LEF and RC data to recompute from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A new flop whose launch register sits in a scheduled group 150 ps early would need 131 to 140 ps of delay at FF, four to six groups' buffers.
+     - none
+     - No change. The scheduled offsets are on the memories' clock pins only. Out of a memory the 218 ps access covers an early launch, and into a memory the early capture eases hold. The plan says so.
+     - ``doc/offsets.rst``; trial hold at FF (``runs/spare-trial.rst``)
+   * - S2
+     - The reach was derived from a BUFx2's 3.7 ps/fF, but 16 of the 18 spares are x1 drives at 6.4 to 6.7 ps/fF, and a kind can lie 28 um away, so the detour costs 62 to 64 ps, not 26 ps.
+     - medium
+     - The reach is now derived from the area (20 um gives 2.94%, 15 um would give 4.3%), and the plan gives the detour's cost as a budget: about 45 ps for each spare stage at the reach, up to 80 ps at the edge of the spread.
+     - Spare census (``make spare-census``): largest and 95th-percentile distance by kind
+   * - S3
+     - The leaf load of a spare flop was given as its 0.52 fF pin, without the branch wire of up to 28 um (about 4 fF more), which moves every sink of a BUFx2 leaf by up to 15 ps at SS.
+     - medium
+     - The plan counts the branch. 353 of the 422 register leaves are BUFx8 LVT at 0.82 ps/fF, about 4 ps at SS, and the fix's sign-off times every path of the leaf again.
+     - Sign-off of each fix (``timing``)
+   * - S4
+     - RVT spares on SLVT paths are 1.5 to 1.6 times slower than the gates they replace, 10 to 18 ps a gate, and crossbar-select and barrier-mask fixes fall on such paths.
+     - medium
+     - Kept as RVT: SLVT spares would take the fabric over 3%. The plan states the cost, and a fix on an SLVT path budgets it.
+     - Open: no fix on an SLVT path has been tried
+   * - S5
+     - The bound of 1,000 nets routed again counted two nets for each violation of the first detailed-route pass, but later passes can move more nets than that.
+     - medium
+     - The bound stands as set before the first sign-off run and is stated as a margin, not a proof. The frozen check counted 399 nets, of which 234 are the tie nets.
+     - Spare sign-off ``goals``
+   * - S6
+     - A group holds two flops but one AO22 and one AND2, so a two-bit field fix cannot be built in one group.
+     - low
+     - The plan states the group's capacity, one new flop with load, reset and read-back, and that a wider change takes cells of a neighbouring group.
+     - Spare census: every group complete
+   * - S7
+     - Spares beside SLVT cells were said to keep the implant rules in the same way as the fill, but an RVT spare cannot take its neighbour's flavor.
+     - low
+     - The plan gives the real reason: RVT cells draw no threshold-voltage layer, and the kit's one rule forbids two flavors to overlap.
+     - Spare sign-off ``drc``
+
+The cases of a new flop in the crossbar region, a register field bit in the
+register file (six cells of one group), hold between flops of one leaf (about
+20 ps to spare at FF), utilization (51.0% to 51.9%) and IR drop (2.8 uW of spare
+leakage at SS) found no fault. Routing access to a group inside the lane buffer
+field was not worked by the review, which had no layout data; the spare stage's
+route ended with no violation.
