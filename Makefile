@@ -6,6 +6,7 @@ include tb/bench.mk
 -include model/murphi/model.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/spare.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml
@@ -18,8 +19,8 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-# release 1.0, the eco of release 1.1 on it, and the 1.1 GHz grade
-all: finish views eco-views grade-views offsets
+# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, and the grade's spare base
+all: finish views eco-views grade-views offsets spare-views
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -29,7 +30,7 @@ test:
 
 layout: finish
 
-# whole sign-off of the three layouts from the committed sources, each followed by the checks that
+# whole sign-off of the four layouts from the committed sources, each followed by the checks that
 # it leaves to the project; every step runs, and the target fails if any failed
 signoff: all
 	status=0; \
@@ -39,6 +40,9 @@ signoff: all
 	$(MAKE) -k eco-own-checks eco-xcheck eco-readback || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k grade-own-checks grade-slvt-paths grade-lef-compare grade-xcheck grade-readback grade-paths || status=1; \
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k spare-own-checks spare-slvt-paths spare-lef-compare spare-xcheck spare-readback spare-paths spare-census \
+	  spare-census-negative || status=1; \
 	exit $$status
 
 # between layouts
@@ -52,5 +56,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png
+picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png
 .PHONY: picture
