@@ -31,10 +31,12 @@ $(SPARE_FLOW_DIR)/spares.odb: $(SPARE_FLOW_DIR)/stamps/spares
 
 # final database, def, netlist and parasitics; the views are made again whenever the layout is
 spare-layout: $(SPARE_LAYOUT_DIR)/final.def
+ifndef GRADE_SETTINGS
 $(SPARE_LAYOUT_DIR)/final.def: $(SPARE_FLOW_DIR)/spares.odb flow/finish.tcl
 	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_DIR=$(SPARE_FLOW_DIR) LAYOUT_DIR=$(SPARE_LAYOUT_DIR) ROUTED_DB=spares.odb \
 	  $(LAYOUT_RUN) flow/finish.tcl > $(SPARE_FLOW_DIR)/finish.log 2>&1 || (tail -20 $(SPARE_FLOW_DIR)/finish.log; false)
 	rm -f $(SPARE_VIEW_FILES)
+endif
 
 # hand-off views by the grade's rules, with the shift mode at TT as well
 SPARE_SHIFT_CORNERS = ss tt ff
@@ -121,19 +123,18 @@ SPARE_TRIAL_DIR ?= build/spare_trial
 SPARE_TRIAL_FLOW_DIR = $(SPARE_TRIAL_DIR)/flow
 SPARE_TRIAL_LAYOUT_DIR = $(SPARE_TRIAL_DIR)/layout
 SPARE_TRIAL_CONFIG := signoff/link_sync_1100_spare_trial.toml
-SPARE_TRIAL_VARS = SPARE_TRIAL_REGISTER='^register_port\.hold_wdata\[0\]' SPARE_TRIAL_LAYERS=M2-M4
 .PHONY: spare-trial spare-trial-signoff
 
-$(SPARE_TRIAL_FLOW_DIR)/stamps/trial: flow/spare_trial.tcl $(SPARE_COMMON) $(SPARE_FLOW_DIR)/spares.odb flow/spare.mk FORCE
+$(SPARE_TRIAL_FLOW_DIR)/stamps/trial: flow/spare_trial.tcl flow/spare_trial_settings.tcl $(SPARE_COMMON) $(SPARE_FLOW_DIR)/spares.odb FORCE
 	$(stamp)
 $(SPARE_TRIAL_FLOW_DIR)/trial.odb: $(SPARE_TRIAL_FLOW_DIR)/stamps/trial
-	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) SPARE_FLOW_DIR=$(SPARE_FLOW_DIR) FLOW_DIR=$(SPARE_TRIAL_FLOW_DIR) $(SPARE_TRIAL_VARS) \
+	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) SPARE_FLOW_DIR=$(SPARE_FLOW_DIR) FLOW_DIR=$(SPARE_TRIAL_FLOW_DIR) \
 	  $(LAYOUT_RUN) flow/spare_trial.tcl > $(SPARE_TRIAL_FLOW_DIR)/trial.log 2>&1 || (tail -20 $(SPARE_TRIAL_FLOW_DIR)/trial.log; false)
+ifndef GRADE_SETTINGS
 $(SPARE_TRIAL_LAYOUT_DIR)/final.def: $(SPARE_TRIAL_FLOW_DIR)/trial.odb flow/finish.tcl
 	GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_DIR=$(SPARE_TRIAL_FLOW_DIR) LAYOUT_DIR=$(SPARE_TRIAL_LAYOUT_DIR) ROUTED_DB=trial.odb \
 	  $(LAYOUT_RUN) flow/finish.tcl > $(SPARE_TRIAL_FLOW_DIR)/finish.log 2>&1 || (tail -20 $(SPARE_TRIAL_FLOW_DIR)/finish.log; false)
 	rm -f $(SPARE_TRIAL_LAYOUT_DIR)/final.gds
-ifndef GRADE_SETTINGS
 $(SPARE_TRIAL_LAYOUT_DIR)/final.gds: $(SPARE_TRIAL_LAYOUT_DIR)/final.def scripts/merge_gds.py
 	$(GRADE_MAKE) FLOW_DIR=$(SPARE_TRIAL_FLOW_DIR) LAYOUT_DIR=$(SPARE_TRIAL_LAYOUT_DIR) -o $< $@
 endif
@@ -144,7 +145,7 @@ spare-trial: $(SPARE_TRIAL_LAYOUT_DIR)/final.gds spare-views
 	  for corner in ss ff; do \
 	    log=$(SPARE_TRIAL_DIR)/path_$${layout##*:}_$$corner.log; \
 	    GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) FLOW_DIR=$${layout%%:*} LAYOUT_DIR=$$(echo $$layout | cut -d: -f2) \
-	      TIMING_CORNER=$$corner $(SPARE_TRIAL_VARS) $(LAYOUT_RUN) flow/spare_trial_paths.tcl > $$log 2>&1 \
+	      TIMING_CORNER=$$corner $(LAYOUT_RUN) flow/spare_trial_paths.tcl > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    echo "$${layout##*:} $$corner: $$(grep -m1 -E 'slack' $$log)"; \
 	  done; \

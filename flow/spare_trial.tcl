@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/spare_trial_settings.tcl
 read_db $::env(SPARE_FLOW_DIR)/spares.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -10,13 +11,13 @@ set dbu [$block getDefUnits]
 # the changed path: the D input of a register port register, which has nanoseconds of setup to spare
 set target ""
 foreach inst [$block getInsts] {
-  if {[regexp $::env(SPARE_TRIAL_REGISTER) [string map {\\ ""} [$inst getName]]]} {
+  if {[regexp $trial_register [string map {\\ ""} [$inst getName]]]} {
     set target $inst
     break
   }
 }
 if {$target eq ""} {
-  error "spare trial: no register matches $::env(SPARE_TRIAL_REGISTER)"
+  error "spare trial: no register matches $trial_register"
 }
 set data_pin [$target findITerm D]
 set data_net [$data_pin getNet]
@@ -41,7 +42,7 @@ set second [$block findInst spare_${nearest}_inv_1]
 puts "spare trial: inverters of group $nearest, [format %.1f [expr {$best / double($dbu)}]] um away"
 
 # metal only: every cell, the fill and the other wires stay; the changed nets route on the lower layers
-set_routing_layers -signal $::env(SPARE_TRIAL_LAYERS)
+set_routing_layers -signal $trial_layers
 global_route -start_incremental
 
 # inverter inputs cut from their tie nets

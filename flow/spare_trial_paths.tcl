@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/spare_trial_settings.tcl
 read_db $flow_dir/final.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -8,13 +9,13 @@ read_spef $::env(LAYOUT_DIR)/link_sync_$::env(TIMING_CORNER).spef
 # the changed path into the register's D, setup at ss and hold at ff
 set target ""
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp $::env(SPARE_TRIAL_REGISTER) [string map {\\ ""} [$inst getName]]]} {
+  if {[regexp $trial_register [string map {\\ ""} [$inst getName]]]} {
     set target [$inst getName]
     break
   }
 }
 if {$target eq ""} {
-  error "spare trial: no register matches $::env(SPARE_TRIAL_REGISTER)"
+  error "spare trial: no register matches $trial_register"
 }
 set delay [expr {$::env(TIMING_CORNER) eq "ss" ? "max" : "min"}]
 report_checks -to [get_pins $target/D] -path_delay $delay -fields {slew cap input_pins} -digits 1
