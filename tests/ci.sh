@@ -1,7 +1,8 @@
 #!/bin/bash
 # every landing: function checks of release 1.0 and of the eco, the grade's bench at
 # 909 ps, the flows of release 1.0 and of the 1.1 GHz grade through placement, the
-# proofs of their netlists, early sign-off, the floorplan targets and the unit tests
+# proofs of their netlists, early sign-off, the floorplan targets, the sign-off
+# configurations and the unit tests
 cd "$(dirname "$0")/.."
 
 passed=0
@@ -93,6 +94,15 @@ early_signoff() {
   verdict build/ci/early.log
 }
 
+# every sign-off configuration reads, the spare base's and the metal trial's among them
+configurations() {
+  local status=0
+  for config in signoff/*.toml; do
+    signoff validate "$config" > /dev/null || { echo "invalid: $config"; status=1; }
+  done
+  return $status
+}
+
 mkdir -p build/ci
 step grade-bench-start grade_bench_start
 step function function_checks
@@ -110,6 +120,7 @@ step grade-equivalence make grade-equiv-placed
 step grade-early grade_early_signoff
 step grade-floorplan make grade-check-floorplan
 step eco-function eco_function_wait
+step configurations configurations
 step unit-tests python3 -m pytest -q tests
 
 echo
