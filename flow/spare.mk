@@ -79,7 +79,7 @@ spare-census-negative: spare-views
 SPARE_CHECKS = LAYOUT_DEF=$(SPARE_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(SPARE_LAYOUT_DIR)/link_sync.v \
   LAYOUT_SPEF=$(SPARE_LAYOUT_DIR)/link_sync_ss.spef LAYOUT_SPEF_FF=$(SPARE_LAYOUT_DIR)/link_sync_ff.spef \
   FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REPORT=$(GRADE_FLOW_DIR)/floorplan.log \
-  SCAN_CHAINS=$(GRADE_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(SPARE_DIR)/checks
+  SCAN_CHAINS=$(GRADE_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(SPARE_DIR)/checks CHECK_SPARES=spare_
 spare-own-checks: spare-views
 	$(MAKE) --no-print-directory -k own-checks $(SPARE_CHECKS)
 

@@ -15,6 +15,8 @@ LAYOUT_SPEF_FF ?= build/layout/link_sync_ff.spef
 FUNC_SDC ?= constraints/func.sdc
 FLOORPLAN_REPORT ?= build/flow/floorplan.log
 SCAN_CHAINS ?= build/flow/scan_chains.txt
+# name prefix of spare flops, whose clocks are tied and which stay off the chains; none in the releases
+CHECK_SPARES ?=
 
 # kit views
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -53,7 +55,7 @@ clock-check:
 	  --spef $(LAYOUT_SPEF) --spef-ff $(LAYOUT_SPEF_FF) --lef $(CHECK_LEFS) --libs-ss $(CHECK_LIBS_SS) \
 	  --libs-ff $(CHECK_LIBS_FF) \
 	  $(if $(strip $(CLOCK_GROUPS)),$(addprefix --group ,$(CLOCK_GROUPS)),--no-groups) \
-	  --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
+	  --openroad $(OPENROAD) --threads $(CHECK_THREADS) $(if $(CHECK_SPARES),--spares $(CHECK_SPARES)) \
 	  --work $(CHECK_DIR)/clock --json $(CHECK_DIR)/clock.json
 
 cell-mix-check:
@@ -71,4 +73,5 @@ scan-shift-check:
 	$(PYTHON) $(CHECK_SCRIPTS)scan_shift_sim.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) \
 	  --lef $(CHECK_LEFS) --liberty $(CHECK_LIBS_TT) --clock $(SHIFT_CLOCKS) \
 	  --drive $(SHIFT_DRIVES) --verilator $(VERILATOR) --yosys $(YOSYS) \
-	  --threads $(CHECK_THREADS) --work $(CHECK_DIR)/scan --json $(CHECK_DIR)/scan.json
+	  --threads $(CHECK_THREADS) $(if $(CHECK_SPARES),--spares $(CHECK_SPARES)) \
+	  --work $(CHECK_DIR)/scan --json $(CHECK_DIR)/scan.json

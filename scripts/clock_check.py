@@ -30,11 +30,12 @@ def parse_number(text, line_number, path):
     return value
 
 
-def read_report(path):
+def read_report(path, spares=None):
     corner = None
     scale = None
     clocks = {}
     sinks = []
+    tied = []
     ended = False
     with open(path) as report:
         for line_number, line in enumerate(report, 1):
@@ -56,6 +57,10 @@ def read_report(path):
                     "period": parse_number(fields[3], line_number, path),
                     "edge": parse_number(fields[4], line_number, path),
                 }
+            elif kind == "sink" and len(fields) == 7 and fields[1] == "-" and spares \
+                    and fields[2].startswith(spares):
+                # a spare flop's clock is tied, so it has no arrival and is no sink of a tree
+                tied.append(fields[2])
             elif kind == "sink" and len(fields) == 7:
                 sinks.append({
                     "clocks": fields[1].split(","),
@@ -94,7 +99,7 @@ def read_report(path):
         sink["clock"] = name
         sink["latency"] = sink["late"] * scale - clocks[name]["edge"]
         sink["midway"] = (sink["late"] + sink["early"]) * scale / 2 - clocks[name]["edge"]
-    return corner, clocks, sinks
+    return corner, clocks, sinks, tied
 
 
 def parse_groups(texts):
@@ -229,6 +234,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", default="build/checks/clock")
+    parser.add_argument("--spares", help="name prefix of spare flops, whose clock pins are tied")
     parser.add_argument("--json")
     options = parser.parse_args()
 
@@ -269,11 +275,12 @@ def main():
         for corner, path in reports.items():
             if not path.is_file():
                 raise CheckError(f"missing report {path}")
-            name, clocks, sinks = read_report(path)
+            name, clocks, sinks, tied = read_report(path, options.spares)
             if name != corner:
                 raise CheckError(f"{path} is for corner {name}, not {corner}")
             corner_figures, corner_misses = judge_corner(
                 corner, clocks, sinks, groups, options, corner == options.judge)
+            corner_figures["tied_spares"] = len(tied)
             figures["corners"][corner] = corner_figures
             misses += corner_misses
     except (CheckError, OSError) as error:
@@ -281,6 +288,8 @@ def main():
         return 1
 
     for corner, corner_figures in figures["corners"].items():
+        if corner_figures["tied_spares"]:
+            print(f"{corner}: {corner_figures['tied_spares']} spare flops with tied clocks left out")
         for clock, values in corner_figures["clocks"].items():
             print(f"{corner} {clock}: {values['sinks']} sinks, insertion {values['insertion_ps']} ps, "
                   f"skew {values['core_skew_ps']} ps over {values['core_sinks']}")

@@ -290,7 +290,7 @@ class Tracer:
             return ("pin", instance, pin), inversions
 
 
-def check_structure(netlist, masters, chains):
+def check_structure(netlist, masters, chains, spares=None):
     tracer = Tracer(netlist, masters)
     outputs = set(netlist.port_bits("output"))
     faults = []
@@ -337,7 +337,11 @@ def check_structure(netlist, masters, chains):
             chain["inverting"] = bool(parity)
 
     unchained = [name for name, (master, _) in netlist.instances.items()
-                 if master in masters and "SI" in masters[master]["pins"] and name not in chained]
+                 if master in masters and "SI" in masters[master]["pins"] and name not in chained
+                 and not (spares and name.startswith(spares))]
+    chained_spares = sorted(name for name in chained if spares and name.startswith(spares))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops are on a chain (first: {', '.join(chained_spares[:3])})")
     if unchained:
         faults.append(f"{len(unchained)} scan flops are in no chain (first: {', '.join(unchained[:3])})")
     return faults
@@ -507,6 +511,7 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--spares", help="name prefix of spare flops, which stay off the chains")
     parser.add_argument("--json")
     options = parser.parse_args()
 
@@ -529,7 +534,7 @@ def main():
                 raise ReadError(f"clock {clock} is no input port of {netlist.top}")
 
         # structure first, since a miswired chain would only show as noise
-        faults = check_structure(netlist, masters, chains)
+        faults = check_structure(netlist, masters, chains, options.spares)
         if faults:
             for fault in faults:
                 print(f"scan_shift_sim: MISS: {fault}")

@@ -46,6 +46,21 @@ def test_clock_bad(case, miss):
     assert miss in output
 
 
+def test_clock_tied_spare():
+    code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_spare_ss.txt'}", "--spares", "spare_")
+    assert code == 0, output
+    assert "1 spare flops with tied clocks left out" in output
+    code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_spare_ss.txt'}")
+    assert code == 1, output
+    assert "'-INF' is not a finite arrival" in output
+
+
+def test_clock_unclocked_register():
+    code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_unclocked_ss.txt'}", "--spares", "spare_")
+    assert code == 1, output
+    assert "'-INF' is not a finite arrival" in output
+
+
 def test_clock_group_without_sinks():
     code, output = run("clock_check.py", "--report", f"SS={CASES / 'clock_good_ss.txt'}",
                        "--group", "lane_read=fakeregfile_64x64/rclk")
@@ -170,10 +185,10 @@ def test_floorplan_cut_short(tmp_path):
 
 # scan shift
 
-def scan(tmp_path, netlist, chains):
+def scan(tmp_path, netlist, chains, *extra):
     return run("scan_shift_sim.py", "--netlist", CASES / netlist, "--chains", CASES / chains,
                "--lef", *CELL_LEFS, *MACRO_LEFS, "--liberty", *TYPICAL_LIBS,
-               "--clock", "clk", "--drive", "scan_en=1", "scan_mode=1", "--work", tmp_path / "scan")
+               "--clock", "clk", "--drive", "scan_en=1", "scan_mode=1", "--work", tmp_path / "scan", *extra)
 
 
 def test_scan_good(tmp_path):
@@ -186,6 +201,20 @@ def test_scan_clock_gate_off(tmp_path):
     code, output = scan(tmp_path, "scan_gate_off.v", "scan_good.chains")
     assert code == 1, output
     assert "bits wrong at scan_out[1]" in output
+
+
+def test_scan_spare_off_chains(tmp_path):
+    code, output = scan(tmp_path, "scan_spare.v", "scan_good.chains", "--spares", "spare_")
+    assert code == 0, output
+    code, output = scan(tmp_path, "scan_spare.v", "scan_good.chains")
+    assert code == 1, output
+    assert "1 scan flops are in no chain (first: spare_east_flop_0)" in output
+
+
+def test_scan_spare_on_chain(tmp_path):
+    code, output = scan(tmp_path, "scan_good.v", "scan_good.chains", "--spares", "chain_b.")
+    assert code == 1, output
+    assert "spare flops are on a chain (first: chain_b.reg[0]$_DFF_P_" in output
 
 
 def test_scan_chain_order(tmp_path):
