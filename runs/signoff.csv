@@ -33,6 +33,23 @@ link_sync_1100,setup_slack_ns,0.029456
 link_sync_1100,synth_cells,35910
 link_sync_1100,timed_endpoints,38659
 link_sync_1100,wire_length_um,512214
+link_sync_1100_spare,bench_cycles,3000
+link_sync_1100_spare,bench_cycles_per_step,2
+link_sync_1100_spare,bench_lane_bits_per_cycle,64
+link_sync_1100_spare,bench_release_latency_cycles,4
+link_sync_1100_spare,cell_area_um2,7321.57
+link_sync_1100_spare,core_area_um2,24546.9
+link_sync_1100_spare,die_area_um2,25939.6
+link_sync_1100_spare,excepted_endpoints,1162
+link_sync_1100_spare,exceptions,14
+link_sync_1100_spare,hold_slack_ns,0.00579
+link_sync_1100_spare,max_delays_ns,0.909
+link_sync_1100_spare,period_ns,0.909
+link_sync_1100_spare,power_mw,145.502
+link_sync_1100_spare,setup_slack_ns,0.029408
+link_sync_1100_spare,synth_cells,35910
+link_sync_1100_spare,timed_endpoints,38659
+link_sync_1100_spare,wire_length_um,513836
 link_sync_eco,bench_cycles,3000
 link_sync_eco,bench_cycles_per_step,2
 link_sync_eco,bench_lane_bits_per_cycle,64
