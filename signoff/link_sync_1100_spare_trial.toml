@@ -95,7 +95,8 @@ reason = "scan flops and chains are added in the layout flow"
 [frozen]
 start = "build/grade_1100_spare/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+# the layers held unchanged; the change may use the others, M1 to M4 and V1 to V3
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = """a metal-only change: two spare inverters of the spare base are cut from their tie net and put \
 into one register input, with the new wiring on M2 to M4 and its vias down to the cells' M1 pins"""
 
