@@ -558,3 +558,93 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-1.2.rst``
+   * - ``spare_stage1`` (spare stage, scratch folder)
+     - before ``1af3695``
+     - stopped in legalisation: the fill was locked with the release cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``spare-base.rst``
+   * - ``spare_stage2`` (spare stage, then ``make spare-views``)
+     - ``1af3695``
+     - routed, 0 violations; census failed reach on 13 kinds, then passed under the corrected rule
+     - +0.0249
+     - 0
+     - +0.0070
+     - 0
+     - 0
+     - 7,322
+     - ``spare-base.rst``
+   * - ``spare_frozen`` (sign-off ``--only frozen,goals``)
+     - ``1af3695``
+     - frozen PASS; goals not judged in a partial run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,322
+     - ``spare-base.rst``
+   * - ``spare_whole1`` (sign-off, spare base)
+     - ``1af3695``
+     - SIGNOFF FAIL, 29 passed; record failed: no row in ``runs/signoff.csv``
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``spare-base.rst``
+   * - ``spare_whole2`` (sign-off ``--record``, spare base)
+     - ``675c3c4``
+     - SIGNOFF PASS, 29 checks
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``spare-base.rst``
+   * - ``trial_route1`` (metal trial, top layer M4)
+     - before ``ed1f226``
+     - stopped in detailed route: 10,716 nets above M4 would be routed again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``spare-trial.rst``
+   * - ``trial_route2`` (metal trial)
+     - ``ed1f226``
+     - routed, 0 violations, 4 nets touched
+     - +0.0249
+     - 0
+     - +0.0070
+     - 0
+     - 0
+     - 7,322
+     - ``spare-trial.rst``
+   * - ``spare_trial1`` (sign-off of the trial, four groups)
+     - ``ed1f226``
+     - stopped after frozen failed on the layers that the change uses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,322
+     - ``spare-trial.rst``
+   * - ``spare_trial2`` (sign-off of the trial, four groups)
+     - ``fc273b2``
+     - SIGNOFF PARTIAL, 22 passed, none failed
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``spare-trial.rst``
