@@ -142,13 +142,91 @@ names and formats as in the table below. What differs for the chip:
      - 1.14%
      - 1.28%
 
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 is the release 1.2 layout with a fabric of spare cells, for logic
+fixes made in metal alone after the base layers. It keeps the function, clocks,
+budgets, outline, pin shapes, pin order, supply straps and modes of release 1.2,
+and every cell of release 1.2 keeps its master and place (``doc/plan.rst``,
+Release 1.3). ``make spare-lef-compare`` holds the abstract to release 1.2's in
+outline and pins. The chip takes the views from ``build/grade_1100_spare/layout/``,
+with the names and formats of the table below, and these differ for it:
+
+- The netlists hold 1,404 spare cells and 234 tie cells (``TIELOx1_ASAP7_75t_R``)
+  in 78 groups, all named ``spare_<group>_<kind>_<n>`` and ``spare_<group>_tie_<n>``,
+  with tie nets ``spare_<group>_low_<n>``. Every spare input is on a tie net, and
+  every spare output is open. The chip's LVS sees them in ``link_sync_pg.v`` and
+  in the GDS, and the logical netlist ``link_sync.v`` has them too, so a gate-level
+  simulation loads their cell models. Their outputs drive nothing and their
+  inputs never switch.
+- The spare flops' clock pins are tied low, so they are no sinks of the clock
+  tree and lie on no scan chain.
+- Timing of the interface is that of release 1.2 within the router's moves of
+  neighbouring wires (table below), and power adds the spares' leakage only.
+- ``link_sync_shift_tt.lib`` is added, so that ``shift`` has views at SS, TT and
+  FF like ``func``.
+- ``link_sync_spares.tsv`` is the spare map for the chip's ECO work: instance,
+  kind, cell, placement origin in um, orientation and group of every spare and
+  tie cell. It is written by ``make`` from the routed layout, by the spare census.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run ``grade_whole3``)
+     - Release 1.3 (run ``spare_whole2``)
+   * - Worst setup slack, SS
+     - +29.5 ps
+     - +29.4 ps
+   * - Worst hold slack, FF
+     - +5.8 ps
+     - +5.8 ps
+   * - ``clk_core`` insertion at SS, skew outside the groups (own check)
+     - 250.6 ps, 22.1 ps
+     - 250.6 ps, 22.0 ps
+   * - Standard cells, area
+     - 47,466, 7,112.3 um2
+     - 49,104, 7,321.6 um2
+   * - Routed utilization
+     - 51.0%
+     - 51.9%
+   * - Power on the workload, SS
+     - 145.5 mW
+     - 145.5 mW
+   * - Static IR drop, VDD and VSS
+     - 1.28% and 1.16%
+     - 1.28% and 1.16%
+
+A metal-only fix of the block is made on a copy of the spare base, as
+``make spare-trial`` does for its trial (``runs/spare-trial.rst``):
+
+#. Synthesize the fixed RTL and compare it with the release netlist, so that
+   the gates that change are known.
+#. For each new gate, take a spare of its kind from the nearest group in the map.
+   A new flop takes its load multiplexer, reset gate and inverters from the same
+   group, and its clock from the leaf buffer that clocks the registers it works
+   with.
+#. On the database, cut each chosen spare input from its tie net, join the
+   spare's pins to the signals of the fix, and destroy the wires of every net
+   whose pins changed. Leave every cell and the fill in place.
+#. Route those nets again with an incremental global route, their guides held
+   to the layers that the fix may change, and a detailed route on the design's
+   layers, which keeps every other wire.
+#. Sign the result off with a configuration whose ``[frozen]`` table keeps
+   ``base_layers`` against the spare base and names the changed layers in
+   ``layers``, as ``signoff/link_sync_1100_spare_trial.toml`` does, and compare
+   the wiring layer by layer (``scripts/wire_compare.py``) to list the masks that
+   changed.
+
 Hand-off views
 --------------
 
 ``make`` builds the layout, writes the views into ``build/layout/`` (the make
 variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. It then builds
 the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``,
-and the 1.1 GHz grade into ``build/grade_1100/layout/``.
+the 1.1 GHz grade into ``build/grade_1100/layout/``, and the grade's spare base
+into ``build/grade_1100_spare/layout/``.
 ``make eco``, a timing-repair ECO that is not part of either release, writes the
 release 1.0 files again from its own database.
 
