@@ -214,8 +214,9 @@ A metal-only fix of the block is made on a copy of the spare base, as
    to the layers that the fix may change, and a detailed route on the design's
    layers, which keeps every other wire.
 #. Sign the result off with a configuration whose ``[frozen]`` table keeps
-   ``base_layers`` against the spare base and names the changed layers in
-   ``layers``, as ``signoff/link_sync_1100_spare_trial.toml`` does, and compare
+   ``base_layers`` against the spare base and holds the layers that the fix must
+   not touch in ``layers``, as ``signoff/link_sync_1100_spare_trial.toml`` does
+   for M5 to M9 and V4 to V8, and compare
    the wiring layer by layer (``scripts/wire_compare.py``) to list the masks that
    changed.
 

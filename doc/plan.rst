@@ -1714,6 +1714,7 @@ mapped onto spares of the nearest groups by kind. On the database each chosen
 spare's input is cut from its tie net and joined to the signals of the fix, and
 the nets whose pins changed lose their wires and are routed again, with every
 cell, the fill and the rest of the wiring left in place. The result is signed off
-with ``base_layers`` frozen against the spare base, so that only the masks of the
-metal and via layers named in ``layers`` may change. ``make spare-trial`` builds
+with ``base_layers`` frozen against the spare base and with the metal and via
+layers that the fix must not touch held by ``layers``, so that only the masks of
+the others may change. ``make spare-trial`` builds
 such a change that keeps the function (``runs/spare-trial.rst``).
