@@ -648,3 +648,53 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,322
      - ``spare-trial.rst``
+   * - ``rel14_base`` (``make signoff`` from a fresh clone, release 1.0 configuration)
+     - ``ddf0aae``
+     - SIGNOFF PASS, 29 checks; every own check passed
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.3.rst``
+   * - ``rel14_eco`` (``make signoff`` from a fresh clone, release 1.1 configuration)
+     - ``ddf0aae``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.3.rst``
+   * - ``rel14_grade`` (``make signoff`` from a fresh clone, grade configuration)
+     - ``ddf0aae``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.3.rst``
+   * - ``rel14`` (``make signoff`` from a fresh clone, spare base configuration)
+     - ``ddf0aae``
+     - SIGNOFF PASS, 30 checks; every own check passed, the census included
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.3.rst``
+   * - ``rel14_release`` (sign-off ``--release``, spare base configuration)
+     - ``ddf0aae``, the layout of ``rel14``
+     - release bars, SIGNOFF PASS
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.3.rst``

@@ -1,0 +1,63 @@
+Release 1.3 build
+=================
+
+Release 1.3 is commit ``ddf0aae`` (tag ``v1.3``). It was cloned into a fresh
+folder beside the locked files, with ``build/`` linked to an empty folder, and
+built with::
+
+    make signoff SIGNOFF_JOBS=12
+    signoff run signoff/link_sync_1100_spare.toml --release --out build/signoff/rel14_release -j 12
+
+``make signoff`` exited 0 after 161 minutes. The four layouts came out byte for
+byte as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``final.def`` sha256
+     - Sign-off run
+     - Verdict
+   * - release 1.0
+     - ``203f083a``
+     - ``rel14_base``
+     - SIGNOFF PASS, 29 passed
+   * - release 1.1
+     - ``02465dd4``
+     - ``rel14_eco``
+     - SIGNOFF PASS, 30 passed
+   * - release 1.2, the 1.1 GHz grade
+     - ``b60570de``
+     - ``rel14_grade``
+     - SIGNOFF PASS, 30 passed
+   * - release 1.3, the spare base
+     - ``f19d5887``
+     - ``rel14``
+     - SIGNOFF PASS, 30 passed
+
+The spare base's run passed ``lock`` and ``record`` as well, its figures within
+2% of the rows that run ``spare_whole2`` wrote. Every own check of the four
+layouts passed: clock insertion, skew and offsets, clock wiring, hold-buffer area
+and SLVT share, the floorplan targets, the scan shift simulation, the X checks,
+the read-back of the views with no fault, for the grade and the spare base the
+SLVT paths, the abstract against the release before and the path classes, and
+for the spare base the census and its three faulty copies. The spare map came out
+the same as in the working build, and the checkout stayed clean.
+
+The release run on the same build (``rel14_release``) took 22 minutes and
+ended::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS link_sync_1100_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``release`` true and nothing left unrun in its report.
+
+The spare base's own figures in this build equal those of ``spare_whole2``:
+setup +29.4 ps at SS, hold +5.8 ps at FF, 1.28% of drop on VDD at 145.5 mW (an
+estimate), 1,638 cells added, 399 nets routed again, 67,647 DRC markers in rules
+that stock blocks break too, mutants 29 of 30.
+
+Not run on this build: the metal-only trial (run ``spare_trial2`` on commit
+``fc273b2``, which differs from the release commit in the trial's configuration
+and in documents), ``make readback-negative`` and ``make eco-xcheck-negative``.
