@@ -61,3 +61,7 @@ that stock blocks break too, mutants 29 of 30.
 Not run on this build: the metal-only trial (run ``spare_trial2`` on commit
 ``fc273b2``, which differs from the release commit in the trial's configuration
 and in documents), ``make readback-negative`` and ``make eco-xcheck-negative``.
+
+The landing check, ``.ci/run`` on a fresh clone of ``c757b23`` with an empty
+``HOME``, passed 18 of 18 steps in 13 minutes (run ``ci15``). It now also reads
+every sign-off configuration, the spare base's and the trial's among them.

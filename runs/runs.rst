@@ -698,3 +698,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,322
      - ``release-1.3.rst``
+   * - ``ci15`` (``.ci/run`` on a fresh clone)
+     - ``c757b23``
+     - 18 of 18 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.3.rst``
