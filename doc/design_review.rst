@@ -317,8 +317,8 @@ Found by sign-off in the grade
 Findings on the spare plan
 --------------------------
 
-The spare section of the plan was read against the requirements by a reviewer who
-had no part in it, with the kit's Liberty, LEF and RC data to recompute from.
+The spare section of the plan was reviewed against the requirements alone, with
+the kit's Liberty, LEF and RC data to recompute from, and without the layout.
 
 .. list-table::
    :header-rows: 1
