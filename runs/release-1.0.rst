@@ -104,8 +104,8 @@ The layout is the one that runs ``whole3`` and ``whole4`` signed off:
 - The results of the project's checks (``build/checks/*.json``), the read-back's
   tables and the flow's scan chains are the same files as ``whole4``'s.
 
-The README's targets and ``doc/integration.rst`` therefore carry ``rel1``'s
-figures, which are those of the earlier runs.
+The README's targets at release 1.0 and ``doc/integration.rst`` therefore carry
+``rel1``'s figures, which are those of the earlier runs.
 
 Own proof of the routed netlist
 -------------------------------
@@ -169,3 +169,21 @@ Not run for the release
 
 Figures that rest on the RAMs' typical-only views (timing through the RAMs, the
 offsets, power and the drop near the RAMs) are estimates.
+
+Status at release
+-----------------
+
+Release 1.0 contains the full RTL at 16 lanes with its specification, reference
+model, Murphi models and testbench, the constraints for ``func`` and ``shift``,
+and the layout flow from synthesis to GDS on the frozen outline, with scan,
+scheduled clock groups and an ECO stage. Its hand-off views (GDS, abstract LEF,
+Liberty for both modes, logical and physical netlists, SPEF and a
+self-contained SDC per mode) are read back as a parent design
+(``readback.rst``). The clock routing rule by tree level is recorded in
+``clock-wiring.rst`` and the worst paths by class in ``worst-paths.rst``. The
+layout is signed off in both modes, and from a clean checkout with the release
+bars.
+
+Release 1.0 is still built by ``make`` in the later releases. Its layout comes
+out byte for byte in ``build/layout`` before the ECO of release 1.1 reads it, and
+``signoff/link_sync.toml`` signs it off.

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``09fda7a`` (tag ``v1.1``). It was built and signed off
+Release 1.1 is commit ``09fda7a``. It was built and signed off
 twice from a fresh clone of that commit, with ``build/`` linked to an empty
 folder, on 15 cores. The first build (runs ``rel11_base`` and ``rel11``) passed
 ``make signoff``, but the ``--release`` run that followed it was cut off when its
@@ -190,3 +190,141 @@ Not run for the release
 - ``make model``, the Murphi models: the ECO adds no handshake or state machine
   that they model. The slot status is predicted by the patched Python reference
   model, whose own tests (``tests/test_eco_model.py``) ran in the landing check.
+
+Status at release
+-----------------
+
+Release 1.1 adds the slot status bits of ``doc/interface.rst`` (live and window
+miss, bits 61:60 of every slot word), made as a functional ECO on the routed
+database of release 1.0 (``doc/plan.rst``, Release 1.1 ECO). The released RTL and
+testbench are unchanged. The RTL, bench, X-check and model changes are patches in
+``eco/``, which ``make`` applies to a copy. The ECO has its own sign-off
+configuration, ``signoff/link_sync_eco.toml``, with the same locked limits, a
+``[frozen]`` table against the release 1.0 layout and its own goals. Its runs are
+recorded in ``eco-slot-status.rst``.
+
+From a fresh clone of the release commit, ``make signoff SIGNOFF_JOBS=12``
+rebuilt release 1.0's layout byte for byte, then the ECO on it, and ran the whole
+sign-off of both configurations (runs ``rel11_base`` and ``rel11``), which both
+ended in SIGNOFF PASS, and the project's own checks and read-back of both
+layouts, which passed. The ``--release`` run after it was cut off by a shutdown
+of its machine, so the whole sequence was repeated on a new machine from a fresh
+clone. ``make signoff`` there (runs ``rel11r_base`` and ``rel11r``) gave every
+figure of the first build, and ``signoff run signoff/link_sync_eco.toml
+--release`` (run ``rel11_release``) passed the release bars with SIGNOFF PASS.
+``signoff/pending`` was empty.
+
+Targets at release
+------------------
+
+Every figure is of the release 1.1 layout of commit ``09fda7a``, from the
+sign-off run ``rel11`` or from the project's own checks that ``make signoff`` ran
+on the same layout, as the Source column says. The repeat runs ``rel11r`` and
+``rel11_release`` of the same commit gave the same figures. Timing through the
+RAMs, the offsets and the drop near the RAMs rest on the RAMs' typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Clocks ``clk_core``, ``clk_rxa``, ``clk_rxb``
+     - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV
+     - setup slack +31.5 ps (worst of both modes and all corners)
+     - run ``rel11``: sign-off ``slack``
+   * - Hold at FF
+     - no negative slack, 8 ps uncertainty
+     - hold slack +5.5 ps
+     - run ``rel11``: sign-off ``slack``
+   * - Setup uncertainty
+     - 3% of each period
+     - 30 ps and 300 ps in the SDC
+     - run ``rel11``: sign-off ``sdc``
+   * - Step release to the east pins
+     - within 4 core cycles
+     - 4 cycles
+     - run ``rel11``: bench figure ``release_latency_cycles``
+   * - Step loop
+     - 2 cycles
+     - 2.0 cycles per step
+     - run ``rel11``: bench figure ``cycles_per_step``
+   * - Throughput
+     - 64 bits per lane per cycle
+     - 64
+     - run ``rel11``: bench figure ``lane_bits_per_cycle``
+   * - Core skew outside the scheduled groups
+     - at most 80 ps
+     - 26.3 ps (``clk_core``), 17.0 and 11.4 ps (receive clocks)
+     - run ``rel11``: ``scripts/clock_check.py``
+   * - Scheduled offsets
+     - each at most 150 ps
+     - lane read 64 to 99 ps, lane write 15 to 37 ps, schedule 107 to 129 ps, all early (SS)
+     - run ``rel11``: ``scripts/clock_check.py``, ``doc/offsets.rst``
+   * - Insertion delay
+     - under 350 ps on every clock
+     - 252.2, 146.8, 137.3 and 83.0 ps (core, rxa, rxb, cfg)
+     - run ``rel11``: ``scripts/clock_check.py``
+   * - Hold buffers
+     - under 10% of standard-cell area
+     - 3.64% (3,128 cells)
+     - run ``rel11``: ``scripts/cell_mix_check.py``
+   * - SLVT cells
+     - under 25% of cells
+     - 0%
+     - run ``rel11``: ``scripts/cell_mix_check.py``
+   * - Starting utilization
+     - 46%
+     - 45.99% (release 1.0 floorplan, kept)
+     - run ``rel11``: ``scripts/floorplan_targets.py``
+   * - Outline
+     - 1.4 times as tall as wide, frozen at 25,900 to 25,980 um2
+     - 136.08 x 190.62 um (1.401), 25,939.6 um2, unchanged by the ECO
+     - run ``rel11``: sign-off ``goals``, ``frozen``
+   * - Signal layers
+     - M1 to M7
+     - none above M7; clock trunks 97.9% on M5 to M7
+     - run ``rel11``: sign-off ``routing``, ``scripts/clock_wires.py``
+   * - Static IR drop
+     - under 2% per rail at SS
+     - 1.14% on VDD (7.2 mV), 1.11% on VSS (7.0 mV), at 133 mW
+     - run ``rel11``: sign-off ``ir``
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - none
+     - run ``rel11``: sign-off ``drc``, ``lvs``
+   * - Mutants, coverage
+     - 85% and 70% of mutants, 90% of lines and branches
+     - 29 of 30 and 20 of 20 on the patched RTL, lines 100%, branches 99.4%
+     - run ``rel11``: sign-off ``mutants``, ``coverage``
+   * - Size
+     - about 50,000 placed instances (estimate)
+     - 47,659 standard cells and 18 macros
+     - run ``rel11``: sign-off ``placement``
+   * - ECO extent (goals set from the ECO plan)
+     - at most 3,000 cells added, none moved, at most 2,500 nets routed again
+     - 844 added, 32 removed, 0 resized, 0 moved, 2,018 nets routed again
+     - run ``rel11``: sign-off ``frozen``, ``goals``
+
+Open items of the ECO
+---------------------
+
+These weaknesses belong to the release 1.1 ECO alone.
+
+- The ECO's scan chains are 597 to 607 flops long. Every new register joins a
+  chain with a member within 25 um, so the two western ``clk_core`` chains took
+  none (``doc/plan.rst``).
+- The ECO's cone analysis finds a changed endpoint by its signature over 64
+  random vectors or by a change of its starts. An endpoint whose function changed
+  with the same starts and the same signature would be missed. The equivalence
+  checks of the ECO's sign-off stand behind it.
+- The release commit ``09fda7a`` carries the release 1.1 section of
+  ``doc/offsets.rst`` from the ``eco3`` layout, nine slacks 1 to 3 ps off. ``make
+  signoff`` writes it again from the built layout, and the corrected file is
+  commit ``fa82084``.
+- The ``record`` check of ``signoff/link_sync_eco.toml`` compares a run's figures
+  with the rows of ``runs/signoff.csv`` that run ``eco3`` wrote, before the scan
+  fix. Runs ``rel11``, ``rel11r`` and ``rel11_release`` lay within its 2% on all
+  19 figures, and the rows were not written again from the release layout.

@@ -1,9 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``e4cc4d0`` (tag ``v1.2.1``). It adds the 1.1 GHz grade of
+Release 1.2 is commit ``e4cc4d0``. It adds the 1.1 GHz grade of
 release 1.1 (``runs/grade-1100.rst``) and keeps releases 1.0 and 1.1 as they
-were. The first release commit, ``13e681d`` (tag ``v1.2``), failed one own check,
+were. The first release commit, ``13e681d``, failed one own check,
 the read-back of the grade's views; ``e4cc4d0`` writes the grade's views with a
 gate's joint inputs timed one by one, as sign-off times them, and changes nothing
 else that ``make`` builds. Both were built and signed off from a fresh clone with
@@ -14,7 +14,7 @@ Release commit ``e4cc4d0``
 
 .. code-block:: text
 
-   git clone REPOSITORY link_sync && cd link_sync && git checkout v1.2.1
+   git clone REPOSITORY link_sync && cd link_sync && git checkout e4cc4d0
    mkdir -p EMPTY_FOLDER && ln -s EMPTY_FOLDER build
    make signoff SIGNOFF_JOBS=12                           # 146 minutes, exit 0
    signoff run signoff/link_sync_1100.toml --release --out build/signoff/rel13_release -j 12
@@ -88,16 +88,16 @@ eco-xcheck-negative``.
 First release commit ``13e681d``
 --------------------------------
 
-Release 1.2 was first tagged on commit ``13e681d`` (tag ``v1.2``). It was built and signed off from a fresh clone of that commit, with
-``build/`` linked to an empty folder, on 15 cores, while a second fresh clone ran
-the landing check beside it.
+The first release commit of release 1.2 was ``13e681d``. It was built and signed
+off from a fresh clone of that commit, with ``build/`` linked to an empty folder,
+on 15 cores, while a second fresh clone ran the landing check beside it.
 
 Commands of the first build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   git clone REPOSITORY link_sync && cd link_sync && git checkout v1.2
+   git clone REPOSITORY link_sync && cd link_sync && git checkout 13e681d
    mkdir -p EMPTY_FOLDER && ln -s EMPTY_FOLDER build
    make signoff SIGNOFF_JOBS=12                           # 162 minutes, exit 2 (the grade's read-back)
    signoff run signoff/link_sync_1100.toml --release --out build/signoff/rel12_release -j 12
@@ -192,3 +192,127 @@ Not run (first build)
 The grade's bench runs at 909 ps are not part of CI, which runs the same sources
 and bench at 1.0 GHz in the ECO's configuration. ``make readback-negative`` and
 ``make eco-xcheck-negative`` were not run on this build.
+
+Status at release
+-----------------
+
+Release 1.2 adds the 1.1 GHz grade of release 1.1. ``clk_core``, ``clk_rxa`` and
+``clk_rxb`` run at 909 ps, with the function, testbench, outline, ports, pin
+shapes and pin order of release 1.1 (``doc/plan.rst``, Release 1.2). The grade is
+synthesized from the patched sources of release 1.1 at the new period and laid
+out again by the release stages, with its own constraints
+(``constraints/grade_1100/``) and settings (``flow/grade_1100.tcl``). Its own
+sign-off configuration, ``signoff/link_sync_1100.toml``, has the locked limits at
+909 ps and a ``[frozen]`` table that holds its outline, ports, pins and pin order
+to the release 1.1 layout.
+
+At ``e4cc4d0``, ``make signoff SIGNOFF_JOBS=12`` from a fresh clone rebuilt the
+three layouts byte for byte and ran the whole sign-off of the three
+configurations, which all ended in SIGNOFF PASS (runs ``rel13_base``,
+``rel13_eco`` and ``rel13``). Every own check of the three layouts passed, the
+read-back of the grade's views included, and the command exited 0 after 146
+minutes. ``signoff run signoff/link_sync_1100.toml --release`` on the same build
+passed the release bars with SIGNOFF PASS (run ``rel13_release``). The grade is
+signed off at every target of the specification, and ``signoff/pending`` was
+empty. The landing check passed 17 of 17 steps on commit ``e67524e``, which
+differs from the release commit in documents only (run ``ci13``), and again on
+``478f0f6``, the records after it (run ``ci14``).
+
+The first release commit, ``13e681d``, signed off the same three layouts (runs
+``rel12_base``, ``rel12_eco``, ``rel12``, ``rel12_release``) but failed one own
+check, the read-back of the grade's views, 8.4 ps over its tolerance on the
+register port inputs. The cause was the router's timing of a gate's inputs that
+carry one signal as switching together, which sign-off does not do
+(``grade-1100.rst``). ``e4cc4d0`` writes the grade's views with such inputs timed
+one by one and changes no layout, and no view of releases 1.0 and 1.1.
+
+Targets at release
+------------------
+
+Every figure is of the grade's layout, from the whole sign-off run
+``grade_whole3`` of ``signoff/link_sync_1100.toml`` or from the project's own
+checks on the same layout (``make grade-own-checks``, ``grade-slvt-paths``,
+``grade-lef-compare``), as the Source column says. Runs ``rel12`` and ``rel13``
+of the two release builds gave the same figures. Figures through the RAMs, the
+offsets, the power and the drop rest on the RAMs' typical-only views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Clocks ``clk_core``, ``clk_rxa``, ``clk_rxb``
+     - 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV
+     - setup slack +29.5 ps (worst of both modes and all corners)
+     - run ``grade_whole3``: sign-off ``slack``
+   * - Hold at FF
+     - no negative slack, 8 ps uncertainty
+     - hold slack +5.8 ps
+     - run ``grade_whole3``: sign-off ``slack``
+   * - Setup uncertainty
+     - 3% of each period
+     - 27.3 ps and 300 ps in the SDC
+     - run ``grade_whole3``: sign-off ``sdc``
+   * - Crossing bounds
+     - at most 909 ps
+     - 909 ps, worst margin +105.5 ps
+     - run ``grade_whole3``: sign-off ``sdc``, ``scripts/path_classes.py``
+   * - Step release, step loop, throughput
+     - within 4 cycles, 2 cycles, 64 bits per lane per cycle
+     - 4 cycles, 2.0 cycles per step, 64
+     - run ``grade_whole3``: bench figures
+   * - Core skew outside the scheduled groups
+     - at most 80 ps
+     - 22.1 ps (``clk_core``), 11.6 and 13.3 ps (receive clocks)
+     - ``scripts/clock_check.py`` on the grade layout
+   * - Scheduled offsets
+     - each at most 150 ps
+     - lane read 59 to 105 ps, lane write 22 to 41 ps, schedule 67 to 121 ps, all early (SS)
+     - ``scripts/clock_check.py``, ``doc/offsets.rst``
+   * - Insertion delay
+     - under 350 ps on every clock
+     - 250.6, 149.8, 145.4 and 81.9 ps (core, rxa, rxb, cfg)
+     - ``scripts/clock_check.py``
+   * - Hold buffers
+     - under 10% of standard-cell area
+     - 3.15% (2,729 cells)
+     - ``scripts/cell_mix_check.py``
+   * - SLVT cells
+     - under 25% of cells
+     - 7.58% (3,597 cells), each named with its worst path in ``runs/grade-1100.rst``
+     - ``scripts/cell_mix_check.py``, ``scripts/slvt_paths.py``
+   * - Starting utilization
+     - 46%
+     - 46.03% (the grade's netlist on the frozen outline)
+     - ``scripts/floorplan_targets.py``
+   * - Outline, ports and pins
+     - those of release 1.1
+     - 136.08 x 190.62 um, 25,939.6 um2; ports, pin shapes and pin order unchanged
+     - run ``grade_whole3``: sign-off ``frozen``, ``goals``; ``scripts/lef_compare.py``
+   * - Signal layers
+     - M1 to M7
+     - none above M7; clock trunks 97.6% on M5 to M7
+     - run ``grade_whole3``: sign-off ``routing``, ``scripts/clock_wires.py``
+   * - Static IR drop
+     - under 2% per rail at SS, memories at 1.32 and 0.55 mW
+     - 1.28% on VDD (8.1 mV), 1.16% on VSS (7.3 mV), at 145.5 mW
+     - run ``grade_whole3``: sign-off ``ir``, ``power``
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - none (67,264 markers in rules that stock blocks break too)
+     - run ``grade_whole3``: sign-off ``drc``, ``lvs``
+   * - Mutants, coverage
+     - 85% and 70% of mutants, 90% of lines and branches
+     - 29 of 30 and 20 of 20, lines 100%, branches 99.4%
+     - run ``grade_whole3``: sign-off ``mutants``, ``coverage``
+   * - Size
+     - about 50,000 placed instances (estimate)
+     - 47,466 standard cells and 18 macros
+     - run ``grade_whole3``: sign-off ``placement``
+   * - Read-back of the hand-off views (own check)
+     - every pin on its planned edge; each interface within 10 ps of sign-off and 5 ps of the block's own timing
+     - passed with no fault; register port inputs 5,306.9 ps in the parent, 5,306.8 in the block, 5,311.9 in sign-off
+     - run ``grade_readback2``: ``make grade-readback`` against ``grade_whole3``

@@ -1,7 +1,7 @@
 Release 1.3 build
 =================
 
-Release 1.3 is commit ``ddf0aae`` (tag ``v1.3``). It was cloned into a fresh
+Release 1.3 is commit ``ddf0aae``. It was cloned into a fresh
 folder beside the locked files, with ``build/`` linked to an empty folder, and
 built with::
 
@@ -65,3 +65,26 @@ and in documents), ``make readback-negative`` and ``make eco-xcheck-negative``.
 The landing check, ``.ci/run`` on a fresh clone of ``c757b23`` with an empty
 ``HOME``, passed 18 of 18 steps in 13 minutes (run ``ci15``). It now also reads
 every sign-off configuration, the spare base's and the trial's among them.
+
+Status at release
+-----------------
+
+Release 1.3 is the release 1.2 layout with a fabric of spare cells, so that a
+logic fix found after the base layers are made can be built from spares and
+metal alone (``doc/plan.rst``, Release 1.3). The spare stage reads the routed
+release 1.2 database, takes the fill out, places 78 groups of 18 RVT spares and 3
+tie cells in free sites with every release cell locked, routes the tie nets and
+puts the fill back. The spare base has its own sign-off configuration,
+``signoff/link_sync_1100_spare.toml``, with the grade's locked limits at 909 ps, a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement, clock
+tree and logic of release 1.2 with the spares excepted, and goals set from the
+plan. Its whole sign-off run ``spare_whole2`` ended in SIGNOFF PASS, every own
+check passed on it, and the spare census passed (``spare-base.rst``).
+``signoff/pending`` was empty at the release.
+
+A metal-only trial on a copy of the spare base puts two spare inverters into a
+register port input (``make spare-trial``). It changed 4 nets on M1 to M4 and V1
+to V3 and nothing else, and its sign-off in the groups that a metal change can
+break passed with its base layers frozen (run ``spare_trial2`` on commit
+``fc273b2``, which corrects the trial's configuration after the release commit,
+``spare-trial.rst``). The trial is not released.
