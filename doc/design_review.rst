@@ -371,3 +371,75 @@ register file (six cells of one group), hold between flops of one leaf (about
 leakage at SS) found no fault. Routing access to a group inside the lane buffer
 field was not worked by the review, which had no layout data; the spare stage's
 route ended with no violation.
+
+Findings on the metal-only fix
+------------------------------
+
+The release 1.4 section of the plan was reviewed against the requirements, the
+plan and ``doc/interface.rst`` alone, without RTL, netlist or layout. Every gate
+equation was evaluated over all its inputs, and the Gray compare over all 32 by
+32 pointer pairs, also in the states that one reset alone leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The read OAI22 was described as "each input pair tied together". Read as A1 = A2 = QN and B1 = B2 = ``rst_cfg``, it gives NAND(QN, ``rst_cfg``), and a read of ``FIFO_STATUS`` with the bit clear returns bit 9 high.
+     - serious
+     - The plan names the pins (QN on A1 and B1, ``rst_cfg`` on A2 and B2), and ``flow/metal_settings.tcl`` gives the pin of every gate.
+     - Bench runs ``dma`` and ``resets`` at gate level; sign-off ``equiv`` and ``rtl``
+   * - M2
+     - The shortest new path is ``hold_write`` through the AO22 to ``cfg_rdata[9]``, one gate on one leaf, not the reset path, and the plan's gate counts for the pointer paths were wrong.
+     - medium
+     - The plan lists every new pair of start and end with its gates and expected hold at FF.
+     - Sign-off ``timing``; run record, changed paths at FF
+   * - M3
+     - The tapped nets and clock leaf 2 lose their wiring and are routed again whole, so every sink of the leaf and every old load of a tapped net gets a new delay, while the plan spoke of short added branches.
+     - medium
+     - The plan says that they are routed again, and the run record compares the ``clk_cfg`` skew and insertion, the worst path through each tapped net and the crossing bounds before and after.
+     - Own clock check; run record
+   * - M4
+     - The detailed router keeps the layers up to M7, and nothing in it stops a neighbour that it moves from going onto M5 to M7, which are held.
+     - medium
+     - The stage stops if a changed net reaches M5 or above. Every other net is held by the wiring comparison, sign-off's frozen layers and the GDS comparison. M1 changes only where pin access uses it.
+     - ``make metal-gds-compare``; sign-off ``frozen``
+   * - M5
+     - No bench run was named for the new bit, its collisions or each reset alone.
+     - medium
+     - Runs ``dma`` and ``resets`` carry the cases, and ``doc/interface.rst`` names them.
+     - Bench runs ``dma`` and ``resets``
+   * - M6
+     - The plan said that each reset clears the bit two edges after it asserts. ``rst_cfg`` is high from the second edge, so the bit reads zero from the third, and an access that completes at the second edge may still read it set.
+     - low
+     - The plan states the third edge, as for bit 8.
+     - Bench run ``resets``
+   * - M7
+     - The AO22 in series with the old D of ``cfg_rdata[9]`` costs about 48 ps at SS, so the ``clk_core`` path ends near 530 ps of slack, not 540.
+     - low
+     - Figures corrected in the plan.
+     - Sign-off ``timing``
+   * - M8
+     - The reason given for the OR on the old D, that ``local_rdata[9]`` was zero at every address, is false: bit 9 of ``FIFO_DATA`` is bit 1 of ``L``.
+     - low
+     - The plan's reason is now that the old D is low whenever ``c`` is high.
+     - Sign-off ``equiv`` and ``rtl``
+   * - M9
+     - It was not clear whether the QN of ``reset_cfg.hold2_n`` is the reset in scan mode, since the synchronizer has a scan bypass, and the read gates are unobserved while the flop's state is unknown.
+     - low
+     - The bypass lies ahead of the two hold flops, so the tap is the reset in every mode, and the plan says so. The scan statement counts the read gates and how a pattern can set the flop.
+     - Scan shift simulation; sign-off ``equiv``
+   * - M10
+     - With spares of ``queue`` and ``north_port`` in use, four FIFO registers are 20.0 to 21.2 um from a complete group, over the fabric's 20 um reach. Found by the spare census run on the release 1.3 layout with the used spares listed.
+     - medium
+     - The pointer compare moves to ``register_file_1``, which keeps the farthest register at 19.4 um.
+     - Spare census of the fixed layout
+
+The clock hookup on leaf 2, set against clear, a write with bit 9 low, a write of
+bit 9 to another address, a read in the cycle the FIFO becomes full, the reset
+gate and the cell and net counts found no fault.

@@ -404,7 +404,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``FIFO_STATUS``
      - RO, cfg
      - 0
-     - [4:0] entries, [8] read while empty (sticky; write 1 clears).
+     - [4:0] entries, [8] read while empty, [9] FIFO full seen (release 1.4). Bits 8 and 9 are sticky, and a write of 1 clears each.
    * - ``0x062``
      - ``DMA_CTRL``
      - RW, cfg
@@ -443,6 +443,19 @@ A write to ``DELAY`` is accepted when bits 31:24 equal the group's current load
 number, bit 20 is zero and bits 7:0 lie from 12 to 116. Otherwise it changes
 nothing and sets the lane's refused bit in ``LANE_ERRORS``. The host normally
 writes the result word back unchanged.
+
+FIFO full seen
+--------------
+
+From release 1.4, bit 9 of ``FIFO_STATUS`` records that the FIFO has been full
+since the host last cleared it, so that a host that reads the FIFO late can tell
+that lanes waited behind it. Releases 1.0 to 1.3 read zero in bit 9.
+
+The bit is set at the ``clk_cfg`` edge that follows any cycle in which bits 4:0
+read 16. It stays set until a write to ``FIFO_STATUS`` with bit 9 high. A write
+with bit 9 low leaves it as it is. It resets with bit 8, so ``rst_cfg_n`` and
+``rst_core_n`` each clear it. The bit is set whatever the cause of the full FIFO,
+and a DMA transfer in progress neither sets nor clears it.
 
 DMA requests
 ------------
@@ -515,6 +528,10 @@ Where requests meet
      - Both happen. The pop takes the oldest entry, which is never the one being pushed into an empty FIFO.
    * - FIFO full when a result is ready
      - The result waits in its lane. Nothing is lost, and later results of other lanes wait behind it in lane order.
+   * - ``FIFO_STATUS`` written with bit 9 high in a cycle in which the FIFO holds 16 entries
+     - The bit stays set, as bit 8 does when a read of an empty ``FIFO_DATA`` meets its clear.
+   * - ``FIFO_STATUS`` read in the first cycle in which the FIFO holds 16 entries
+     - Bits 4:0 read 16 and bit 9 reads its value from before that cycle. The bit is set at the next edge.
    * - ``dma_clr`` in the cycle a new result enters the FIFO
      - The request drops. The new entry counts from the next decision.
    * - Two training requests for one lane before its result is queued
@@ -619,6 +636,16 @@ patches from the released one, adds run ``status`` and the slot status checks.
      - ``dma``
    * - FIFO full when a result is ready
      - ``dma``
+   * - FIFO full seen (``FIFO_STATUS`` bit 9) set by a full FIFO, kept after the FIFO drains, after a write with bit 9 low and after a write of bit 9 to ``DMA_CTRL``, cleared by a write with bit 9 high
+     - ``dma``
+   * - FIFO full seen set by a FIFO that fills during a DMA transfer, and kept while the transfer drains it
+     - ``dma``
+   * - ``FIFO_STATUS`` written with bit 9 high in a cycle in which the FIFO holds 16 entries
+     - ``dma``
+   * - ``FIFO_STATUS`` read in the first cycle in which the FIFO holds 16 entries
+     - ``dma``
+   * - FIFO full seen cleared by ``rst_cfg_n`` and by ``rst_core_n`` alone in mid-traffic, and ``FIFO_STATUS`` read in the first ``clk_cfg`` cycle after each
+     - ``resets``
    * - ``dma_clr`` in the cycle a new result enters the FIFO
      - ``dma``
    * - Two training requests for one lane before its result is queued

@@ -1718,3 +1718,249 @@ with ``base_layers`` frozen against the spare base and with the metal and via
 layers that the fix must not touch held by ``layers``, so that only the masks of
 the others may change. ``make spare-trial`` builds
 such a change that keeps the function (``runs/spare-trial.rst``).
+
+Release 1.4: metal-only fix
+---------------------------
+
+Release 1.4 adds bit 9 of ``FIFO_STATUS``, FIFO full seen (``doc/interface.rst``),
+to the routed release 1.3 layout in metal alone, as a fix found after the base
+layers are made is built on a real die. Spare gates and one spare flop of the
+release 1.3 fabric are cut from their tie nets and wired into the function. No
+cell is added, removed, resized or moved, the fill stays, and only the nets that
+the fix changes are routed again. The RTL and bench change as patches in
+``eco/metal/`` on top of the release 1.1 patches, and the bench checks the bit in
+its runs ``dma`` and ``resets`` (``doc/interface.rst``, Testbench runs).
+
+Logic
+~~~~~
+
+The RTL compares the synchronized write pointer with the read pointer in Gray
+code. The FIFO holds 16 entries exactly when ``write_gray_seen`` and
+``read_pointer_gray`` differ in bits 4 and 3 alone, because Gray coding is linear
+over XOR and the Gray code of 16 is ``11000``. Both registers are in the
+``clk_cfg`` domain, so the compare adds no crossing. The RTL states the compare
+this way so that the routed gates and the RTL agree register for register.
+
+The registers are SDFHx1 with a QN output only, so every tapped register gives
+the complement of its value. Spare inputs that a gate does not need stay on their
+tie nets. The gates are those of the spare kinds, with ``N`` marking a complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Spare cell
+   * - ``x4n``, ``x3n``
+     - XNOR of write and read Gray bits 4 and 3 (high when equal)
+     - XNOR2 of group ``register_file_1``, XNOR2 of group ``north_port``
+   * - ``e2``
+     - XNOR of bit 2, as OAI21 of the two QN nets and their NAND2
+     - NAND2 and OAI21 of ``register_file_1``
+   * - ``e1``
+     - XOR of write bit 1's QN and the read bit 1 itself
+     - XOR2 of ``register_file_1``
+   * - ``e0``
+     - XNOR of bit 0, as AO22 of both values and both complements
+     - two inverters and the AO22 of ``register_file_1``
+   * - ``full``
+     - NOR3 of NAND3(``e2``, ``e1``, ``e0``), ``x4n`` and ``x3n``
+     - NAND3 and NOR3 of ``register_file_1``
+   * - ``c``
+     - local access to address 1: NAND3 of the address decode, ``port_state[0]`` and ``port_state[1]N``, then an inverter
+     - inverter (``port_state[0]``), NAND3 and inverter of ``north_port``
+   * - ``w``
+     - ``hold_write`` and ``hold_wdata[9]``, NOR2 of their QN nets
+     - NOR2 of ``north_port``
+   * - ``h``
+     - bit kept: AOI21(``c``, ``w``, flop QN), that is ``S`` and not a clearing write
+     - AOI21 of ``north_port``
+   * - ``y``, ``d``
+     - NOR3(``full``, ``h``) with its third input on the tie net, then AOI22 with ``rst_cfg`` on A1 and A2 and ``y`` on B1 and B2, which is the reset gate in front of D
+     - NOR3 and AOI22 of ``north_port``
+   * - flop
+     - ``S``, the bit, clocked by ``clk_cfg``, SE and SI kept on the tie net
+     - SDFHx1 ``flop_0`` of ``north_port``
+   * - ``rs``, ``rt``
+     - ``S`` and not ``rst_cfg``, an OAI22 with the flop's QN on A1 and B1 and ``rst_cfg`` on A2 and B2, then AND2 with ``c``
+     - OAI22 and AND2 of ``north_port``
+   * - read
+     - AO22(``rt``, ``hold_write`` QN, old D, old D) into D of ``cfg_rdata[9]``
+     - AO22 of ``north_port``
+
+The flop's next state is ``~rst_cfg & (full | S & ~(c & w))``, and the new D of
+``cfg_rdata[9]`` is its old D OR ``c & ~hold_write & S & ~rst_cfg``. The old D is
+low whenever ``c`` is high, because bit 9 of ``FIFO_STATUS`` reads zero in
+release 1.3, and low in reset, so the OR adds exactly the read of bit 9. The fix
+takes 20 gates and one flop, 9 cells of ``register_file_1`` and 12 of
+``north_port``. The
+pin of every gate is given in ``flow/metal_settings.tcl``, because a pair swapped
+on an AO22, AOI22 or OAI22 changes its function.
+
+The control, the flop and the read gates go to ``north_port`` (centre 83.5,
+170.8 um), the complete group nearest the registers that they read and drive. The
+port state, address, write flag and ``cfg_rdata[9]`` registers lie 5 to 10 um
+from its centre. The far ends are ``hold_wdata[9]`` (about 24 um) and the reset
+register ``reset_cfg.hold2_n`` (63.3, 155.5 um, about 25 um).
+
+The pointer compare goes to ``register_file_1`` (92.5, 149.5 um), about 13 um from
+the ten pointer registers. Groups ``queue`` (88.4, 171.9 um) and ``register_port``
+(79.6, 153.5 um) are nearer, but a group with one spare in use no longer counts
+as complete, and the fabric must keep every register within 20 um of a complete
+group's centre (``Release 1.3: spare cells``). With ``north_port`` in use, taking
+``queue`` as well leaves four FIFO registers 20.0 to 21.2 um from a complete
+group, and taking ``register_port`` leaves fourteen port registers up to 23.7 um
+away. With ``north_port`` and ``register_file_1`` in use the farthest register
+stays at 19.4 um, as in release 1.3. These figures come from the spare census
+run on the release 1.3 layout with the used spares listed.
+
+Tapped nets
+~~~~~~~~~~~
+
+Every net is found from the pins of named registers, never by a net name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Found as
+   * - write Gray bits 4 to 0
+     - QN of ``queue.write_pointer_sync.stage2[4:0]``
+   * - read Gray bits 4, 3, 2, 0
+     - QN of ``queue.read_pointer_gray[i]``
+   * - read Gray bit 1
+     - Y of the inverter whose input is QN of ``queue.read_pointer_gray[1]``
+   * - address is 1
+     - Y of the AND4 whose inputs are QN of ``register_port.hold_address[3:1]`` and the Y of the inverter on QN of ``hold_address[0]``
+   * - port state, write flag, data bit 9
+     - QN of ``register_port.port_state[1:0]``, ``hold_write`` and ``hold_wdata[9]``
+   * - ``rst_cfg``
+     - QN of ``reset_cfg.hold2_n``
+   * - old D of bit 9
+     - the net on D of ``register_port.cfg_rdata[9]``
+   * - clock
+     - the ``clk_cfg`` leaf net on CLK of ``queue.read_empty``
+
+Two register outputs are taken one gate later. The QN nets of
+``read_pointer_gray[1]`` and ``hold_address[2]`` are also the scan hop to a far
+register, and their wiring runs on M5 and M6. Routing either net again would change
+those layers, so read bit 1 is taken after its inverter, whose net lies on M1 to
+M3, and the address bits after the AND4 that decodes address 1, on M1 to M4.
+The stage checks the master and the input nets of both cells and stops if either
+differs. Every other tapped net lies on M1 to M4 in release 1.3.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+The flop is clocked from ``clkbuf_leaf_2_clk_cfg``, the leaf of
+``FIFO_STATUS`` bit 8 (``queue.read_empty``) and of the read pointers. Its net is
+routed on M1 to M4 in release 1.3, unlike leaves 1, 3 and 5, whose nets reach M5
+to M7. The leaf drives 24 sinks. The flop adds one SDFHx1 clock pin (about 0.6 fF)
+and a few micrometres of M2 and M3, so the leaf's arrival moves well under 1 ps.
+In release 1.3 the ``clk_cfg`` sinks of the fix arrive at 40.6 to 41.5 ps at FF
+and 67.7 to 68.6 ps at SS, so the flop adds no skew that matters at a 10 ns
+period.
+
+The reset is a gate in front of D, as synthesis builds a synchronous reset for
+this flop kind: the AOI22 forces D low while ``rst_cfg`` is high. ``rst_cfg``
+follows both ``rst_cfg_n`` and ``rst_core_n``. It is high from the second
+``clk_cfg`` edge after either asserts, so the bit reads zero from the third, as
+bit 8 does. The scan bypass of the reset synchronizer lies ahead of its two hold
+flops, so the QN of ``reset_cfg.hold2_n`` is the reset that the cfg logic uses in
+every mode.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The changed nets are routed with guides on M2 to M4 and vias V1 to V3, and
+reach the cells' pins on M1 (the layers of the release 1.3 trial). The detailed
+router keeps the design's own layer range, because a lowered top layer on a
+routed database routes every net above it again. Nothing in the router keeps a
+neighbour that it moves off M5 to M7, so the check is made after the route: the
+wiring of every net is compared layer by layer with release 1.3, sign-off's
+``[frozen]`` table holds the base layers and V0, M5 to M9 and V4 to V8, and the
+GDS comparison of ``make metal-gds-compare`` names every layer whose shapes
+differ. The masks that change are M1 to M4 and V1 to V3.
+
+Timing
+~~~~~~
+
+Figures of release 1.3 come from the flow's timer on its routed database. The
+``clk_cfg`` period is 10 ns, so setup is never in question inside the domain, and
+the table gives hold at FF for every new pair of start and end, with an
+estimate of the setup where a bound is tight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start to end
+     - Gates
+     - Expected
+   * - ``hold_write`` to ``cfg_rdata[9]``, through the AO22
+     - 1
+     - hold about 40 ps, the shortest new path
+   * - ``reset_cfg.hold2_n`` to the flop, through the AOI22 (about 25 um)
+     - 1
+     - hold about 45 ps
+   * - flop to itself, through AOI21, NOR3 and AOI22
+     - 3
+     - hold over 60 ps
+   * - ``hold_write`` and ``hold_wdata[9]`` to the flop
+     - 4
+     - hold over 70 ps
+   * - pointer bits 4 and 3 to the flop
+     - 4
+     - hold over 70 ps
+   * - pointer bits 2 and 0 to the flop
+     - 6
+     - hold over 90 ps
+   * - port state and address decode to the flop
+     - 6
+     - hold over 90 ps
+   * - flop, ``reset_cfg.hold2_n``, port state or address decode to ``cfg_rdata[9]``
+     - 3 to 5
+     - hold over 60 ps
+   * - ``clk_core`` to ``cfg_rdata[9]`` (set_max_delay 909, now through the AO22)
+     - old cone and AO22
+     - setup 579.7 ps in release 1.3, about 530 ps with the AO22 (48 ps at SS) and its wire
+   * - other paths into ``cfg_rdata[9]``
+     - old cone and AO22
+     - setup 8,530.3 ps in release 1.3, about 8,480 ps, and hold 73.0 ps, more with the AO22
+
+The tapped nets, the old D of ``cfg_rdata[9]`` and the clock leaf lose their wiring
+and are routed again whole, with their guides on M2 to M4. Every sink of leaf 2
+therefore gets a new arrival, and each tapped net a new delay to its old loads
+as well as one to three new x1 inputs. The pointer nets also carry the read
+pointer into the core's synchronizer under the 909 ps bound. The run record
+therefore compares, before and after at SS and FF, the skew and insertion of
+``clk_cfg``, the worst path through each tapped net, and the crossing bounds. The
+hold uncertainty is 8 ps, and every new path is expected to keep a margin of at
+least 30 ps at FF.
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+The fix makes 21 new nets (the outputs of 20 gates and the flop's QN), taps 18
+existing nets (16 signal nets, the old D of ``cfg_rdata[9]`` and the clock leaf),
+and cuts spare inputs from the 6 tie nets of the two groups, which are routed
+again with their remaining loads. That is 45 nets. The release 1.3 trial moved no
+neighbouring wire. The bound on nets routed again is set at 90, twice the
+count, so that the router may move as many neighbours as it routes nets before
+the goal fails. It is a margin, not a proof.
+
+Scan
+~~~~
+
+The flop is on no scan chain, because a metal fix cannot stitch it without moving
+the chains' order and their own wiring. Its SE and SI stay tied low, and the
+chains and their order stay those of release 1.3. Scan therefore neither sets nor
+reads the bit. In capture its state is unknown to the pattern generator, which
+must treat it as an X source into ``cfg_rdata[9]`` and keep a local read of
+address 1 out of capture cycles. The gates that compute ``full``, the clear and
+the reset gate are observed only through the flop, and the read gates only while
+its state is known, so their faults, about 100 stuck-at faults or 0.04% of the
+block's, are untested by ordinary scan patterns. A pattern can set the flop to
+zero by holding ``rst_cfg`` over two capture cycles, which would let the read
+gates be tested. The bench covers the
+function instead, and the chip's tests can reach the bit through the register
+port. The scan shift simulation lists the flop as off the chains.
