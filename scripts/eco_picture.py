@@ -1,4 +1,4 @@
-"""Picture of a layout with the cells that an ECO added drawn over the release's."""
+"""Picture of a layout with the cells that an ECO added, or the spares that it used, drawn over the release's."""
 
 import argparse
 import re
@@ -52,11 +52,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--used", help="table of spares in use, whose first column names them; drawn as new")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
     _, before = components(args.release_def)
     release = {name for name, *_ in before}
+    if args.used:
+        with open(args.used) as table:
+            used = {line.split("\t")[0] for line in table.read().splitlines()[1:] if line.strip()}
+        if not used:
+            raise SystemExit(f"{args.used}: no spare in use")
+        release -= used
     die, cells = components(args.def_file)
 
     layout = kdb.Layout()

@@ -347,6 +347,22 @@ def check_structure(netlist, masters, chains, spares=None):
     return faults
 
 
+def spares_off_chains(netlist, masters, spares):
+    """Spare flops, which are on no chain, and those of them whose clock is not a tie net."""
+    if not spares:
+        return {"count": 0, "clocked": []}
+    tied = set()
+    for master, pins in netlist.instances.values():
+        if master.startswith("TIE"):
+            for bits in pins.values():
+                tied.update(bits)
+    flops = [name for name, (master, _) in netlist.instances.items()
+             if name.startswith(spares) and master in masters and "SI" in masters[master]["pins"]]
+    clocked = sorted(name for name in flops
+                     if not set(netlist.instances[name][1].get("CLK", [])) <= tied)
+    return {"count": len(flops), "clocked": clocked}
+
+
 def write_cell_models(netlist, masters, liberty, yosys, work):
     used = {master for master, _ in netlist.instances.values()}
     models = work / "cells.v"
@@ -543,6 +559,10 @@ def main():
         for chain in chains:
             print(f"{chain['name']}: {chain['scan_in']} to {chain['scan_out']}, "
                   f"{len(chain['cells'])} flops, {'inverting' if chain['inverting'] else 'true'}")
+        off_chains = spares_off_chains(netlist, masters, options.spares)
+        if options.spares:
+            print(f"spare flops off the chains: {off_chains['count']}, clocked: "
+                  f"{' '.join(off_chains['clocked']) or 'none'}")
 
         work = Path(options.work).resolve()
         if work.exists():
@@ -573,6 +593,8 @@ def main():
     if not finished or sorted(errors) != list(range(len(chains))):
         misses.append(f"the simulation did not report every chain, see {work / 'run.log'}")
     figures = {"cycles": cycles, "seed": options.seed, "chains": []}
+    if options.spares:
+        figures["spares_off_chains"] = off_chains
     for index, chain in enumerate(chains):
         count = errors.get(index)
         figures["chains"].append({"name": chain["name"], "length": len(chain["cells"]),

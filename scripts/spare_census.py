@@ -229,6 +229,28 @@ def read_scan_chains(path):
     return chains, members
 
 
+# spares that a metal fix has put to use
+def read_used(path):
+    if not Path(path).is_file():
+        raise Fault(f"missing used table {path}")
+    used = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        columns = ["instance", "kind"]
+        if header != columns:
+            raise Fault(f"{path}: header is not {' '.join(columns)}")
+        for number, line in enumerate(table, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(columns) or not all(re.fullmatch(r"\S+", field) for field in fields):
+                raise Fault(f"{path}:{number}: not an instance and a cell: {line.strip()[:80]}")
+            if fields[0] in used:
+                raise Fault(f"{path}:{number}: {fields[0]} is listed twice")
+            used[fields[0]] = (fields[1], number)
+    return used
+
+
 def parse_component(text, where):
     found = COMPONENT.fullmatch(text)
     if not found:
@@ -437,6 +459,7 @@ def census(options):
     masters, sites = read_lef(options.lef)
     units, rows, components, nets = read_def(options.def_file)
     chains = read_scan_chains(options.scan_chains) if options.scan_chains else None
+    used = read_used(options.used) if options.used else None
 
     kinds = settings["kinds"]
     tie_cell = settings["tie_cell"]
@@ -512,12 +535,46 @@ def census(options):
     if cell_area == 0:
         raise Fault(f"{options.def_file}: no standard cells outside the spares")
 
-    # count and area by kind
-    by_kind = {kind: {"cells": 0, "area_um2": 0.0} for kind in list(kinds) + ["tie"]}
+    # spares in use, out of the free fabric
     for spare in spares.values():
-        by_kind[spare["kind"]]["cells"] += 1
-        by_kind[spare["kind"]]["area_um2"] += spare["area"]
+        spare["used"] = False
+    if used is not None:
+        unknown = []
+        ties = []
+        mismatched = []
+        for name, (cell, line) in sorted(used.items()):
+            spare = spares.get(name)
+            if spare is None:
+                unknown.append(f"{name} (line {line})")
+                continue
+            if spare["kind"] == "tie":
+                ties.append(f"{name} (line {line})")
+                continue
+            if spare["master"] != cell:
+                mismatched.append(f"{name} (line {line}) is listed as {cell}, "
+                                  f"the layout has {spare['master']}")
+            spare["used"] = True
+        if unknown:
+            fail("used", f"{offenders(unknown)}: listed as used, but the layout has no such spare")
+        if ties:
+            fail("used", f"{offenders(ties)}: listed as used, but a tie cell")
+        if mismatched:
+            fail("used", offenders(mismatched))
+
+    # count and area by kind
+    by_kind = {kind: {"cells": 0, "area_um2": 0.0, "used": 0, "used_area_um2": 0.0}
+               for kind in list(kinds) + ["tie"]}
+    used_groups = {}
+    for spare in spares.values():
+        entry = by_kind[spare["kind"]]
+        entry["cells"] += 1
+        entry["area_um2"] += spare["area"]
+        if spare["used"]:
+            entry["used"] += 1
+            entry["used_area_um2"] += spare["area"]
+            used_groups[spare["group"]] = used_groups.get(spare["group"], 0) + 1
     spare_area = sum(entry["area_um2"] for entry in by_kind.values())
+    used_area = sum(entry["used_area_um2"] for entry in by_kind.values())
     share = 100.0 * spare_area / cell_area
     if not SHARE_RANGE[0] <= share <= SHARE_RANGE[1]:
         fail("area", f"spare area {spare_area:.2f} um2 is {share:.2f}% of the standard-cell "
@@ -568,7 +625,8 @@ def census(options):
             "offset_um": round(abs(place[0] - entry["x_um"]) + abs(place[1] - entry["y_um"]), 3)
             if place else None,
             "cells": sum(len(indices) for indices in present.values()),
-            "complete": not missing and not extra}
+            "used": used_groups.get(group, 0),
+            "complete": not missing and not extra and group not in used_groups}
 
     # every register within reach of a complete group's centre
     centres = [(entry["x_um"], entry["y_um"], group) for group, entry in groups.items()
@@ -603,14 +661,14 @@ def census(options):
         fail("spread", f"{len(scattered)} cells beyond {settings['spread']:g} um of their group's centre, "
              f"{offenders(scattered)}")
 
-    # nearest spare of each kind, within reach and spread together
+    # nearest free spare of each kind, within reach and spread together
     bound = settings["reach"] + settings["spread"]
     reach = {}
     for kind in kinds:
         located = [(*spare["centre"], name) for name, spare in spares.items()
-                   if spare["kind"] == kind and "centre" in spare]
+                   if spare["kind"] == kind and "centre" in spare and not spare["used"]]
         if not located:
-            fail("reach", f"no placed spare of kind {kind}")
+            fail("reach", f"no free placed spare of kind {kind}")
             continue
         distances = nearest_distances(registers, located)
         largest, register, spare = max(distances)
@@ -634,8 +692,17 @@ def census(options):
                          f"and {net['name']}")
                 pin_net[(component, pin)] = net["name"]
                 connected.setdefault(component, []).append(pin)
+
+    def tied(net_name, group):
+        drivers = [component for component, net_pin in nets[net_name]["pins"]
+                   if net_pin == tie_output and spares.get(component, {}).get("kind") == "tie"]
+        return len(drivers) == 1 and spares[drivers[0]]["group"] == group
+
     loose = []
     open_outputs = []
+    floating = []
+    still_tied = []
+    idle = []
     for name in sorted(spares):
         spare = spares[name]
         inputs, outputs = roles[spare["master"]] if spare["master"] in roles else \
@@ -646,19 +713,24 @@ def census(options):
             if net_name != wanted:
                 loose.append(f"{name}/{tie_output} is on {net_name or 'no net'}, {wanted} expected")
             continue
-        for pin in inputs:
-            net_name = pin_net.get((name, pin))
-            if net_name is None:
-                loose.append(f"{name}/{pin} is on no net")
-                continue
-            drivers = [component for component, net_pin in nets[net_name]["pins"]
-                       if net_pin == tie_output and spares.get(component, {}).get("kind") == "tie"]
-            if len(drivers) != 1 or spares[drivers[0]]["group"] != spare["group"]:
-                loose.append(f"{name}/{pin} is on {plain(net_name)}, "
-                             f"not driven by a tie of group {spare['group']}")
-        for pin in outputs:
-            if (name, pin) in pin_net:
-                open_outputs.append(f"{name}/{pin} is on {plain(pin_net[(name, pin)])}")
+        driving = [pin for pin in outputs if (name, pin) in pin_net]
+        if spare["used"]:
+            # inputs that the fix does not need may stay on the group's tie net
+            floating += [f"{name}/{pin} is on no net" for pin in inputs if (name, pin) not in pin_net]
+            if not driving and all((name, pin) in pin_net and tied(pin_net[(name, pin)], spare["group"])
+                                   for pin in inputs):
+                still_tied.append(name)
+            elif not driving:
+                idle.append(name)
+        else:
+            for pin in inputs:
+                net_name = pin_net.get((name, pin))
+                if net_name is None:
+                    loose.append(f"{name}/{pin} is on no net")
+                elif not tied(net_name, spare["group"]):
+                    loose.append(f"{name}/{pin} is on {plain(net_name)}, "
+                                 f"not driven by a tie of group {spare['group']}")
+            open_outputs += [f"{name}/{pin} is on {plain(pin_net[(name, pin)])}" for pin in driving]
         known = set(inputs) | set(outputs)
         for pin in connected.get(name, []):
             if pin not in known:
@@ -689,6 +761,12 @@ def census(options):
         fail("ties", offenders(loose))
     if open_outputs:
         fail("outputs", offenders(open_outputs))
+    if still_tied:
+        fail("used", f"{offenders(still_tied)}: listed as used but still tied, no output on a net")
+    if idle:
+        fail("used", f"{offenders(idle)}: listed as used, but the output is on no net")
+    if floating:
+        fail("used", offenders(floating))
 
     # out of the scan chains
     scan_report = None
@@ -725,10 +803,17 @@ def census(options):
     return {
         "def": str(options.def_file),
         "kinds": {kind: {"cells": entry["cells"], "area_um2": round(entry["area_um2"], 4),
-                         **reach.get(kind, {})} for kind, entry in by_kind.items()},
+                         "used": entry["used"], **reach.get(kind, {})}
+                  for kind, entry in by_kind.items()},
         "spare_area_um2": round(spare_area, 4),
         "cell_area_um2": round(cell_area, 4),
         "share_percent": round(share, 3),
+        "used": {"table": str(options.used) if options.used else None,
+                 "cells": sum(entry["used"] for entry in by_kind.values()),
+                 "area_um2": round(used_area, 4),
+                 "groups": dict(sorted(used_groups.items()))},
+        "free_spare_area_um2": round(spare_area - used_area, 4),
+        "free_share_percent": round(100.0 * (spare_area - used_area) / cell_area, 3),
         "share_range_percent": list(SHARE_RANGE),
         "reach_limit_um": settings["reach"],
         "spread_limit_um": settings["spread"],
@@ -741,8 +826,8 @@ def census(options):
         "ties_per_group": tie_count,
         "scan": scan_report,
         "checks": {check: check not in faults for check in
-                   ("area", "groups", "reach", "spread", "ties", "outputs", "scan", "placement")
-                   if check != "scan" or chains is not None},
+                   ("area", "groups", "reach", "spread", "ties", "outputs", "used", "scan", "placement")
+                   if (check != "scan" or chains is not None) and (check != "used" or used is not None)},
         "faults": [f"{check}: {message}" for check, messages in faults.items()
                    for message in messages],
     }, spares, units
@@ -750,24 +835,35 @@ def census(options):
 
 def write_map(path, spares, units):
     with open(path, "w") as table:
-        table.write("instance\tkind\tcell\tx_um\ty_um\torientation\tgroup\n")
+        table.write("instance\tkind\tcell\tx_um\ty_um\torientation\tgroup\tuse\n")
         for name in sorted(spares):
             spare = spares[name]
             table.write(f"{name}\t{spare['kind']}\t{spare['master']}\t{spare['x'] / units:.3f}\t"
-                        f"{spare['y'] / units:.3f}\t{spare['orientation']}\t{spare['group']}\n")
+                        f"{spare['y'] / units:.3f}\t{spare['orientation']}\t{spare['group']}\t"
+                        f"{'used' if spare['used'] else 'free'}\n")
 
 
 def print_table(report):
-    print(f"{'kind':8} {'cells':>6} {'area um2':>10} {'farthest um':>12} {'p95 um':>8}")
+    used = report["used"]
+    # the used column only with a used table, so that a census of the fabric alone reads as before
+    column = f" {'used':>6}" if used["table"] else ""
+    print(f"{'kind':8} {'cells':>6}{column} {'area um2':>10} {'farthest um':>12} {'p95 um':>8}")
     for kind, entry in report["kinds"].items():
         farthest = f"{entry['largest_um']:.2f}" if "largest_um" in entry else "-"
         p95 = f"{entry['p95_um']:.2f}" if "p95_um" in entry else "-"
-        print(f"{kind:8} {entry['cells']:6d} {entry['area_um2']:10.2f} {farthest:>12} {p95:>8}")
+        column = f" {entry['used']:6d}" if used["table"] else ""
+        print(f"{kind:8} {entry['cells']:6d}{column} {entry['area_um2']:10.2f} {farthest:>12} {p95:>8}")
     cells = sum(entry["cells"] for entry in report["kinds"].values())
-    print(f"{'total':8} {cells:6d} {report['spare_area_um2']:10.2f}")
+    column = f" {used['cells']:6d}" if used["table"] else ""
+    print(f"{'total':8} {cells:6d}{column} {report['spare_area_um2']:10.2f}")
     print(f"spare area {report['share_percent']:.2f}% of {report['cell_area_um2']:.2f} um2 "
           f"of standard cells, {len(report['groups'])} groups, {report['registers']} registers, "
           f"reach limit {report['reach_limit_um']:g} um")
+    if used["table"]:
+        groups = ", ".join(f"{group} {count}" for group, count in used["groups"].items()) or "none"
+        print(f"used spares: {used['cells']} cells, {used['area_um2']:.2f} um2, by group {groups}")
+        print(f"free spare area {report['free_share_percent']:.2f}% of standard cells, "
+              "reach over free spares only")
     centre = report["group_centre_reach"]
     if centre:
         print(f"register to a complete group's centre: largest {centre['largest_um']:.2f} um, "
@@ -791,6 +887,7 @@ def main():
     parser.add_argument("--scan-chains")
     parser.add_argument("--json")
     parser.add_argument("--map", help="spare map for ECO work, placement origins in um")
+    parser.add_argument("--used", help="table of the spares that a metal fix uses, instance and cell")
     options = parser.parse_args()
 
     try:

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--changed", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--allow", nargs="+", help="layers that may change; any other fails")
     args = parser.parse_args()
 
     try:
@@ -137,9 +138,22 @@ def main():
     print("supply wiring: " + ("unchanged" if result["special_nets_unchanged"] else "changed"))
     for net in touched[:40]:
         print(f"  {net['net']}: {' '.join(net['layers']) or 'no wire change'}{' (pins changed)' if net['pins_changed'] else ''}")
+    outside = sorted(set(layers) - set(args.allow)) if args.allow else []
+    result["layers_outside"] = outside
+    if args.allow and not result["special_nets_unchanged"]:
+        outside.append("supply wiring")
     if args.json:
         with open(args.json, "w") as output:
             json.dump(result, output, indent=1)
+    if args.allow:
+        for layer in outside:
+            if layer == "supply wiring":
+                print("fault: supply wiring changed")
+                continue
+            nets = [net["net"] for net in touched if layer in net["layers"]]
+            print(f"fault: {layer} changed on {len(nets)} nets: {' '.join(nets[:10])}")
+        print(f"WIRE COMPARE {'FAIL' if outside else 'PASS'}")
+        return 1 if outside else 0
     return 0
 
 

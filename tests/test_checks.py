@@ -211,6 +211,14 @@ def test_scan_spare_off_chains(tmp_path):
     assert "1 scan flops are in no chain (first: spare_east_flop_0)" in output
 
 
+def test_scan_spare_in_use_listed(tmp_path):
+    code, output = scan(tmp_path, "scan_spare.v", "scan_good.chains", "--spares", "spare_")
+    assert "spare flops off the chains: 1, clocked: none" in output
+    code, output = scan(tmp_path, "scan_spare_used.v", "scan_good.chains", "--spares", "spare_")
+    assert code == 0, output
+    assert "spare flops off the chains: 1, clocked: spare_east_flop_0" in output
+
+
 def test_scan_spare_on_chain(tmp_path):
     code, output = scan(tmp_path, "scan_good.v", "scan_good.chains", "--spares", "chain_b.")
     assert code == 1, output
