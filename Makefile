@@ -7,6 +7,7 @@ include tb/bench.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/metal.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml

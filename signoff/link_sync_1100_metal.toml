@@ -1,0 +1,127 @@
+include = "signoff/link_sync_1100.limits.toml"
+design = "designs/link_sync_1100_metal.json"
+patience = 3
+
+[files]
+synth = "build/grade_1100_metal/resynth/synth/link_sync.v"
+def = "build/grade_1100_metal/layout/final.def"
+gds = "build/grade_1100_metal/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1100/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/grade_1100_metal/src/rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "east_data[62]", "east_data[63]", "east_data[126]", "east_data[127]", "east_data[190]", "east_data[191]", "east_data[254]", "east_data[255]",
+  "east_data[318]", "east_data[319]", "east_data[382]", "east_data[383]", "east_data[446]", "east_data[447]", "east_data[510]", "east_data[511]",
+  "east_data[574]", "east_data[575]", "east_data[638]", "east_data[639]", "east_data[702]", "east_data[703]", "east_data[766]", "east_data[767]",
+  "east_data[830]", "east_data[831]", "east_data[894]", "east_data[895]", "east_data[958]", "east_data[959]", "east_data[1022]", "east_data[1023]",
+]
+reason = "bits 63:62 of every slot word are zero by the slot word format"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "time_base.local_time_gray",
+  "group_*.time_base.write_pointer_gray",
+  "group_*.time_base.load_acknowledge",
+  "group_*.reload_toggle",
+  "group_*.train_toggle",
+  "group_*.train_acknowledge",
+  "group_*.lanes[*].receiver.result_toggle",
+  "queue.read_pointer_gray",
+  "queue.write_pointer_gray",
+  "register_port.request_level",
+  "register_port.acknowledge_level",
+]
+reason = "Gray-coded times and FIFO pointers, and the toggles and levels of the handshakes, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rxa_n", "rst_rxb_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each raw reset clears its reset synchronizers at once and is released through their stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["group_*.lanes[*].receiver.result_latency", "group_*.lanes[*].receiver.result_number"]
+to = ["queue.word"]
+reason = "a measured result is held in its lane until the core has seen its toggle and taken it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["group_*.reload_number"]
+to = ["group_*.time_base.load_number"]
+reason = "the load number is held until its reload toggle has crossed to the receive group"
+
+[[crossing]]
+scheme = "qualified"
+from = ["group_*.train_mask"]
+to = ["group_*.lanes[*].receiver.armed"]
+reason = "the training mask is held until its request toggle has crossed to the receive group"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_port.hold_write", "register_port.hold_address", "register_port.hold_wdata"]
+to = ["register_port.access_write", "register_port.access_address", "register_port.access_wdata"]
+reason = "the access is held on the cfg side until its request level has crossed to the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["register_file.read_data", "queue.storage[*].stored"]
+to = ["register_port.cfg_rdata"]
+reason = "read data is held until the acknowledge level has crossed, and a FIFO word is read only below the synchronized write pointer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow"
+
+[frozen]
+start = "build/grade_1100_spare/layout/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+# the layers held unchanged; the fix may use the others, M1 to M4 and V1 to V3
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = """a metal-only fix: spare gates and one spare flop of release 1.3 are cut from their tie nets \
+and wired into FIFO_STATUS bit 9, with the new wiring on M1 to M4 and V1 to V3; every cell, the fill \
+and the upper layers stay as release 1.3 has them"""
+
+# from the plan of release 1.4, set before the first run
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
+
+# the workload with the register port on its own 10 ns clock, as the grade signs it off
+[power]
+mode = "func"
+workload = "test=workload,cfg_period_ns=10"
