@@ -12,6 +12,9 @@ CTS_ARGS ?= -max_skew 60
 
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
+# gate-level runs: registers start at 0, as one of sign-off's starts does, and the model
+# build keeps to the run's threads (without --build-threads a cold build took 15)
+SIM_GATE_RUN = $(SIM_RUN) --x-initial 0 --build-threads $(GATE_BENCH_THREADS)
 
 EQUIV ?= eqcheck
 # threads and budgets are set in the job file, which takes no other option
