@@ -8,6 +8,7 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/metal.mk
+include tb/gate_bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml
@@ -20,8 +21,9 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, and the grade's spare base
-all: finish views eco-views grade-views offsets spare-views
+# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, the grade's spare base, and the
+# metal-only fix on that base
+all: finish views eco-views grade-views offsets spare-views metal-views metal-synth
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -31,7 +33,7 @@ test:
 
 layout: finish
 
-# whole sign-off of the four layouts from the committed sources, each followed by the checks that
+# whole sign-off of the five layouts from the committed sources, each followed by the checks that
 # it leaves to the project; every step runs, and the target fails if any failed
 signoff: all
 	status=0; \
@@ -44,6 +46,10 @@ signoff: all
 	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k spare-own-checks spare-slvt-paths spare-lef-compare spare-xcheck spare-readback spare-paths spare-census \
 	  spare-census-negative || status=1; \
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k metal-own-checks metal-slvt-paths metal-lef-compare metal-xcheck metal-xcheck-negative metal-readback \
+	  metal-paths metal-census metal-wires metal-gds-compare metal-gds-compare-negative metal-changed-paths \
+	  metal-bench-gates metal-bench-old || status=1; \
 	exit $$status
 
 # between layouts
@@ -57,5 +63,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png
+picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png doc/link_sync_1100_metal.png
 .PHONY: picture
