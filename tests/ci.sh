@@ -1,6 +1,6 @@
 #!/bin/bash
-# every landing: function checks of release 1.0 and of the eco, the grade's bench at
-# 909 ps, the flows of release 1.0 and of the 1.1 GHz grade through placement, the
+# every landing: function checks of release 1.0, of the eco and of the metal fix, the
+# grade's bench at 909 ps, the flows of release 1.0 and of the 1.1 GHz grade through placement, the
 # proofs of their netlists, early sign-off, the floorplan targets, the sign-off
 # configurations and the unit tests
 cd "$(dirname "$0")/.."
@@ -66,6 +66,21 @@ eco_function_wait() {
   verdict build/ci/eco_function.log
 }
 
+# the metal fix's function checks on its patched sources at 909 ps, beside the flows
+metal_function_start() {
+  make metal-src > build/ci/metal_src.log 2>&1 || { tail -n 20 build/ci/metal_src.log; return 1; }
+  signoff run signoff/link_sync_1100_metal.toml --only lock,design,bench,coverage,mutants --out build/ci/metal_function \
+    -j 5 > build/ci/metal_function.log 2>&1 &
+  metal_function_pid=$!
+}
+
+metal_function_wait() {
+  [ -n "$metal_function_pid" ] || return 1
+  wait "$metal_function_pid"
+  tail -n 25 build/ci/metal_function.log
+  verdict build/ci/metal_function.log && grep -q '^PASS  bench' build/ci/metal_function.log
+}
+
 # the grade's flow runs beside that of release 1.0, four threads each
 grade_flow_start() {
   make grade-place > build/ci/grade_flow.log 2>&1 &
@@ -108,6 +123,7 @@ step grade-bench-start grade_bench_start
 step function function_checks
 step grade-bench grade_bench_wait
 step eco-patches eco_function_start
+step metal-patches metal_function_start
 step grade-flow-start grade_flow_start
 step flow make place
 step flow-checks make flow-checks
@@ -120,6 +136,7 @@ step grade-equivalence make grade-equiv-placed
 step grade-early grade_early_signoff
 step grade-floorplan make grade-check-floorplan
 step eco-function eco_function_wait
+step metal-function metal_function_wait
 step configurations configurations
 step unit-tests python3 -m pytest -q tests
 
