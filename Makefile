@@ -28,7 +28,8 @@ all: finish views eco-views grade-views offsets spare-views metal-views metal-sy
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
 
-test:
+# the reference model's tests of release 1.4 read the patched model
+test: $(METAL_DIR)/stamps/src
 	$(PYTEST) -q tests
 
 layout: finish

@@ -443,3 +443,11 @@ equation was evaluated over all its inputs, and the Gray compare over all 32 by
 The clock hookup on leaf 2, set against clear, a write with bit 9 low, a write of
 bit 9 to another address, a read in the cycle the FIFO becomes full, the reset
 gate and the cell and net counts found no fault.
+
+One finding came later, from the bench's faulty copies. A copy in which a clearing
+write wins over the set passes every run, because no entry can leave the FIFO in
+the cycle of a ``FIFO_STATUS`` write, so the bit is set again at the next edge.
+The rule is kept, as the RTL, the gates and the model state it, and
+``doc/interface.rst`` says that the ports cannot tell the two apart. The model's
+tests (``tests/test_model_full_seen.py``) check it cycle by cycle, and sign-off's
+equivalence check compares the register's next state.

@@ -402,7 +402,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - Read takes the oldest result word. Zero when empty.
    * - ``0x061``
      - ``FIFO_STATUS``
-     - RO, cfg
+     - RW1C, cfg
      - 0
      - [4:0] entries, [8] read while empty, [9] FIFO full seen (release 1.4). Bits 8 and 9 are sticky, and a write of 1 clears each.
    * - ``0x062``
@@ -529,7 +529,7 @@ Where requests meet
    * - FIFO full when a result is ready
      - The result waits in its lane. Nothing is lost, and later results of other lanes wait behind it in lane order.
    * - ``FIFO_STATUS`` written with bit 9 high in a cycle in which the FIFO holds 16 entries
-     - The bit stays set, as bit 8 does when a read of an empty ``FIFO_DATA`` meets its clear.
+     - The bit stays set, because the set wins. No entry can leave the FIFO in that cycle, since only a read of ``FIFO_DATA`` on the same port takes one, so the FIFO still holds 16 at the next edge.
    * - ``FIFO_STATUS`` read in the first cycle in which the FIFO holds 16 entries
      - Bits 4:0 read 16 and bit 9 reads its value from before that cycle. The bit is set at the next edge.
    * - ``dma_clr`` in the cycle a new result enters the FIFO
@@ -574,6 +574,11 @@ The testbench selects one run with ``+test=NAME``. The table names the run that
 drives each collision and bound of this page and checks its outcome. Every
 collision is driven. The testbench of release 1.1, which ``make eco-src``
 patches from the released one, adds run ``status`` and the slot status checks.
+The testbench of release 1.4 (``make metal-src``) adds the checks of ``FIFO_STATUS``
+bit 9 to runs ``dma``, ``resets`` and ``registers``. Whether the set or a clearing
+write wins in one cycle cannot be seen at the ports, since the FIFO still holds 16
+entries at the next edge either way. The bench drives that collision and checks its
+outcome, and the reference model's tests check the rule cycle by cycle.
 
 .. list-table::
    :header-rows: 1
