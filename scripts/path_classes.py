@@ -72,6 +72,8 @@ RULES = [
     ("latency FIFO", "**", "queue.storage[*].*/*"),
     ("latency FIFO", "**", "queue.storage[*].gate.gate/*"),
     ("latency FIFO", "**", "queue.*_sync.*/*"),
+    # the spare flop of release 1.4 that holds FIFO_STATUS bit 9
+    ("latency FIFO", "**", "spare_north_port_flop_0/*"),
     ("steering crossbar", "**", "crossbar.slots[*].*/*"),
     ("steering crossbar", "**", "crossbar.slots[*].gate.gate/*"),
     ("control, time base and resets", "**", "time_base.*/*"),
