@@ -407,8 +407,8 @@ equation was evaluated over all its inputs, and the Gray compare over all 32 by
    * - M4
      - The detailed router keeps the layers up to M7, and nothing in it stops a neighbour that it moves from going onto M5 to M7, which are held.
      - medium
-     - The stage stops if a changed net reaches M5 or above. Every other net is held by the wiring comparison, sign-off's frozen layers and the GDS comparison. M1 changes only where pin access uses it.
-     - ``make metal-gds-compare``; sign-off ``frozen``
+     - The wiring comparison fails if any net changes on a layer other than M1 to M4 and V1 to V3, and so do sign-off's frozen layers and the GDS comparison. It failed on the first route, which took 22 changed nets to M5 and M6, and the changed nets are now routed first and untimed, which keeps them to their guides. M1 changes only where pin access uses it.
+     - ``make metal-wires``, ``make metal-gds-compare``; sign-off ``frozen``
    * - M5
      - No bench run was named for the new bit, its collisions or each reset alone.
      - medium

@@ -212,7 +212,9 @@ A metal-only fix of the block is made on a copy of the spare base, as
    whose pins changed. Leave every cell and the fill in place.
 #. Route those nets again with an incremental global route, their guides held
    to the layers that the fix may change, and a detailed route on the design's
-   layers, which keeps every other wire.
+   layers, which keeps every other wire. Route the changed nets first and
+   untimed, as ``flow/metal.tcl`` does, or the router may take them above their
+   guides (``runs/metal-fix.rst``).
 #. Sign the result off with a configuration whose ``[frozen]`` table keeps
    ``base_layers`` against the spare base and holds the layers that the fix must
    not touch in ``layers``, as ``signoff/link_sync_1100_spare_trial.toml`` does
@@ -220,14 +222,41 @@ A metal-only fix of the block is made on a copy of the spare base, as
    the wiring layer by layer (``scripts/wire_compare.py``) to list the masks that
    changed.
 
+Release 1.4, FIFO full seen
+---------------------------
+
+Release 1.4 is release 1.3 with bit 9 of ``FIFO_STATUS`` (FIFO full seen,
+``doc/interface.rst``) built from 21 of its spares in metal alone. The chip takes
+the views from ``build/grade_1100_metal/layout/``, and these differ for it:
+
+- Function: ``FIFO_STATUS`` bit 9 reads the new sticky bit, where releases 1.0 to
+  1.3 read zero. Nothing else changes.
+- Masks: M2, M3, M4, V1, V2 and V3 change. The base layers, V0, M1 and M5 to M9 with
+  V4 to V8 are those of release 1.3, by the GDS comparison of ``make
+  metal-gds-compare``. Only those six masks are made again.
+- Netlists: 20 spare gates of groups ``register_file_1`` and ``north_port`` and the
+  flop ``spare_north_port_flop_0`` now carry the function, on 21 new nets named
+  ``full_*`` and ``status_*``. The flop is clocked from ``clknet_leaf_2_clk_cfg``
+  and is on no scan chain, so scan neither sets nor reads it. A pattern generator
+  must treat it as an unknown in capture (``doc/plan.rst``, Release 1.4, Scan).
+- Timing at the ports is that of release 1.3 but for the register port's read
+  data, whose ``clk_core`` path to ``cfg_rdata[9]`` gains one gate (worst setup
+  517.0 ps under the 909 ps bound, against 579.7). The views are written by the
+  grade's rules from the fixed layout.
+- The LEF equals release 1.3's in outline and pins (``make metal-lef-compare``).
+- ``link_sync_spares.tsv`` gains a last column, ``use``, which is ``used`` for the
+  21 spares of the fix and ``free`` for the rest. The spare census still finds
+  every register within 19.4 um of a complete group's centre.
+
 Hand-off views
 --------------
 
 ``make`` builds the layout, writes the views into ``build/layout/`` (the make
 variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. It then builds
 the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``,
-the 1.1 GHz grade into ``build/grade_1100/layout/``, and the grade's spare base
-into ``build/grade_1100_spare/layout/``.
+the 1.1 GHz grade into ``build/grade_1100/layout/``, the grade's spare base
+into ``build/grade_1100_spare/layout/``, and the metal-only fix of release 1.4 on
+that base into ``build/grade_1100_metal/layout/``.
 ``make eco``, a timing-repair ECO that is not part of either release, writes the
 release 1.0 files again from its own database.
 

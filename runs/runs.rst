@@ -708,3 +708,63 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-1.3.rst``
+   * - ``metal_route1`` (metal fix, spares of ``register_file_1`` and ``north_port``)
+     - before ``3e5a8ab``
+     - routed, 0 violations, 45 nets; 22 of them on M5 and M6, so the wiring comparison failed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,322
+     - ``metal-fix.rst``
+   * - ``metal_top4`` (copy of the fix, detailed route with M4 on top)
+     - before ``3e5a8ab``
+     - 10,761 nets routed again; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``metal-fix.rst``
+   * - ``metal_route2`` (metal fix, changed nets first and untimed)
+     - ``3e5a8ab``
+     - routed, 0 violations, 45 nets on M1 to M4; ``final.def`` ``c0ee3c97`` in three builds
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,322
+     - ``metal-fix.rst``
+   * - ``metal_slack`` (sign-off ``slack``, ``electrical``)
+     - ``3e5a8ab``
+     - SIGNOFF PARTIAL, 2 passed
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``metal-fix.rst``
+   * - ``metal_whole1`` (sign-off ``--record``)
+     - ``cad70c8``
+     - stopped: the bench patch changed after the run started
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``metal-fix.rst``
+   * - ``metal_whole2`` (sign-off ``--record``, release 1.4)
+     - ``566bb9b``
+     - SIGNOFF PASS, 29 checks
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``metal-fix.rst``

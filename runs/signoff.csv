@@ -33,6 +33,23 @@ link_sync_1100,setup_slack_ns,0.029456
 link_sync_1100,synth_cells,35910
 link_sync_1100,timed_endpoints,38659
 link_sync_1100,wire_length_um,512214
+link_sync_1100_metal,bench_cycles,3000
+link_sync_1100_metal,bench_cycles_per_step,2
+link_sync_1100_metal,bench_lane_bits_per_cycle,64
+link_sync_1100_metal,bench_release_latency_cycles,4
+link_sync_1100_metal,cell_area_um2,7321.57
+link_sync_1100_metal,core_area_um2,24546.9
+link_sync_1100_metal,die_area_um2,25939.6
+link_sync_1100_metal,excepted_endpoints,1162
+link_sync_1100_metal,exceptions,14
+link_sync_1100_metal,hold_slack_ns,0.005841
+link_sync_1100_metal,max_delays_ns,0.909
+link_sync_1100_metal,period_ns,0.909
+link_sync_1100_metal,power_mw,145.503
+link_sync_1100_metal,setup_slack_ns,0.029408
+link_sync_1100_metal,synth_cells,36299
+link_sync_1100_metal,timed_endpoints,38661
+link_sync_1100_metal,wire_length_um,514246
 link_sync_1100_spare,bench_cycles,3000
 link_sync_1100_spare,bench_cycles_per_step,2
 link_sync_1100_spare,bench_lane_bits_per_cycle,64
