@@ -169,7 +169,34 @@ hold and lost 28 to 146 ps of setup, on paths with at least 615 ps to spare. The
 ``clk_cfg`` sinks number 128 against 127, with arrivals of 40.0 to 42.0 ps at FF
 and 5,083.5 to 5,086.6 ps at SS, as the timer reports them, in both releases.
 The own clock check gives ``clk_cfg`` an insertion of 82.0 ps at SS and a skew of
-2.2 ps over its 128 sinks.
+2.2 ps over its 128 sinks. The new sink is the latest of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin on leaf 2 (early, late arrival, ps)
+     - Release 1.3, SS
+     - Release 1.4, SS
+     - Release 1.3, FF
+     - Release 1.4, FF
+   * - ``spare_north_port_flop_0``
+     - tied
+     - 69.0, 82.0
+     - tied
+     - 41.7, 49.1
+   * - ``queue.read_empty``, an old sink of the leaf
+     - 67.8, 80.5
+     - 68.3, 81.1
+     - 40.7, 47.8
+     - 41.0, 48.1
+   * - ``register_port.cfg_rdata[9]`` (leaf 3)
+     - 68.6, 80.8
+     - 68.6, 80.8
+     - 40.6, 47.3
+     - 40.6, 47.3
+
+The leaf's old sinks arrive 0.3 to 0.6 ps later, since the leaf net was routed
+again with one more load.
 
 Sign-off
 --------
