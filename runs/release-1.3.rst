@@ -88,3 +88,65 @@ to V3 and nothing else, and its sign-off in the groups that a metal change can
 break passed with its base layers frozen (run ``spare_trial2`` on commit
 ``fc273b2``, which corrects the trial's configuration after the release commit,
 ``spare-trial.rst``). The trial is not released.
+
+Targets at release
+------------------
+
+Every target of the grade holds on the spare base. The figures are from the whole
+sign-off run ``spare_whole2`` of ``signoff/link_sync_1100_spare.toml`` (with
+``--record``) at commit ``675c3c4``, and from the project's own checks on the same
+layout (``make spare-own-checks``, ``spare-census``, ``spare-lef-compare``), as
+the Source column says. Run ``rel14`` of the release build gave the same sign-off
+figures. Targets not in the table (crossing bounds, port budgets, step release
+and loop, throughput, offsets, mutants and coverage, signal layers) are those of
+release 1.2 (``release-1.2.rst``, Targets at release), and the same run
+passed them. Power and drop rest on the RAMs' typical-only views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, hold at FF, 909 ps
+     - no negative slack
+     - +29.4 ps and +5.8 ps (release 1.2: +29.5 and +5.8)
+     - run ``spare_whole2``: sign-off ``slack``
+   * - Core skew, insertion
+     - 80 ps, under 350 ps
+     - 22.0 ps; 250.6, 149.8, 145.4 and 81.9 ps (core, rxa, rxb, cfg)
+     - ``scripts/clock_check.py`` on the layout of run ``spare_whole2``
+   * - Hold buffers, SLVT
+     - under 10% of area, under 25% of cells
+     - 3.06%, 7.33% (3,597 of 49,104 cells)
+     - ``scripts/cell_mix_check.py`` on the layout of run ``spare_whole2``
+   * - Static IR drop
+     - under 2% per rail
+     - 1.28% on VDD, 1.16% on VSS, at 145.5 mW (estimates)
+     - run ``spare_whole2``: sign-off ``ir``, ``power``
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - none (67,647 markers in rules that stock blocks break too)
+     - run ``spare_whole2``: sign-off ``drc``, ``lvs``
+   * - Frozen against release 1.2
+     - ports, pins, pin order, outline, placement, clock tree and logic, spares excepted
+     - all kept
+     - run ``spare_whole2``: sign-off ``frozen``; ``scripts/lef_compare.py``
+   * - Spare goals (set from the plan)
+     - at most 1,638 cells added, none removed, resized or moved, at most 1,000 nets routed again
+     - 1,638 added, 0, 0, 0, 399 nets routed again
+     - run ``spare_whole2``: sign-off ``goals``
+   * - Spare share of standard-cell area
+     - about 1% to 3%
+     - 2.94% (209.3 um2 in 78 groups, 1,404 spares and 234 tie cells)
+     - ``scripts/spare_census.py`` on the layout of run ``spare_whole2``
+   * - Reach of the spare fabric
+     - every register within 20 um of a complete group's centre, each cell within 8 um of its centre
+     - 19.4 um (95th percentile 14.0 um), 7.1 um; nearest spare of each kind at most 21.7 um
+     - ``scripts/spare_census.py`` on the layout of run ``spare_whole2``
+   * - Routed utilization
+     - same outline
+     - 51.86% (release 1.2: 51.0%)
+     - run ``spare_whole2``: sign-off ``placement``

@@ -768,3 +768,103 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - 0
      - 7,322
      - ``metal-fix.rst``
+   * - ``metal_release`` (sign-off ``--release``, release 1.4, working build)
+     - ``d5afdee``
+     - release bars, SIGNOFF PASS, 30 checks
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.4.rst``
+   * - ``rel15`` (``make signoff`` from a fresh clone)
+     - ``d5afdee``
+     - cut off when its machine shut down, after ``rel15_base`` and ``rel15_eco`` had passed and the five layouts had come out byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.4.rst``
+   * - ``ci16`` (``.ci/run`` on a fresh clone)
+     - ``20bc47f``
+     - 20 of 20 steps passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.4.rst``
+   * - ``rel16_base`` (``make signoff`` from a fresh clone, release 1.0 configuration)
+     - ``d5afdee``
+     - SIGNOFF PASS, 29 checks; every own check passed
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,078
+     - ``release-1.4.rst``
+   * - ``rel16_eco`` (``make signoff`` from a fresh clone, release 1.1 configuration)
+     - ``d5afdee``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0315
+     - 0
+     - +0.0055
+     - 0
+     - 0
+     - 7,180
+     - ``release-1.4.rst``
+   * - ``rel16_grade`` (``make signoff`` from a fresh clone, grade configuration)
+     - ``d5afdee``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0295
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,112
+     - ``release-1.4.rst``
+   * - ``rel16_spare`` (``make signoff`` from a fresh clone, spare base configuration)
+     - ``d5afdee``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.4.rst``
+   * - ``rel16`` (``make signoff`` from a fresh clone, release 1.4 configuration)
+     - ``d5afdee``
+     - SIGNOFF PASS, 30 checks; every own check passed
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.4.rst``
+   * - ``rel16_release`` (sign-off ``--release``, release 1.4, the layout of ``rel16``)
+     - ``d5afdee``
+     - release bars, SIGNOFF PASS, 30 checks
+     - +0.0294
+     - 0
+     - +0.0058
+     - 0
+     - 0
+     - 7,322
+     - ``release-1.4.rst``
+   * - ``rel16_gate_probe`` (gate-level bench runs ``registers`` and ``barrier`` on the fix's netlist, by hand)
+     - ``d5afdee``
+     - ``registers`` passed; ``barrier`` failed in the simulator, as on RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.4.rst``
