@@ -8,6 +8,7 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/compact.mk
 include tb/gate_bench.mk
 
 SIGNOFF ?= signoff

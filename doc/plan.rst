@@ -1964,3 +1964,240 @@ zero by holding ``rst_cfg`` over two capture cycles, which would let the read
 gates be tested. The bench covers the
 function instead, and the chip's tests can reach the bit through the register
 port. The scan shift simulation lists the flop as off the chains.
+
+Release 2.0: compact outline
+----------------------------
+
+Release 2.0 is the next full mask set of the 1.1 GHz grade. The sources of
+release 1.4 (release 1.0 RTL with the patches of ``eco/`` and ``eco/metal/``) are
+synthesized again and laid out in a new outline of at most 20,750 um2, 80% of
+release 1.2's die, still 1.4 times as tall as wide. Every other target of the
+grade stands. The stages, constraints, cells and clock scheme are release 1.2's.
+The settings of the release (``flow/compact.tcl``) source the grade's and derive
+again each figure that release 1.2 fixed for its own outline. The configuration
+is ``signoff/link_sync_compact.toml``.
+
+Size
+~~~~
+
+Synthesis of the release 1.4 sources at 909 ps (high effort) gives 36,317 cells
+and 10,595.8 um2, of which 5,196.6 um2 are the 18 memories and 5,399.2 um2 are
+standard cells. Counted as the scan flops that replace them, the cells take
+6,121.9 um2, 32.6 um2 more than at the RTL freeze, which is the FIFO full seen
+logic and the grade's stronger synthesis.
+
+Release 1.2 grew from 45.98% starting to 51.0% routed utilization on its core of
+24,546.9 um2, which is 1,233 um2 or 20% of its starting cell area, for scan
+stitching, the clock trees, port buffers, hold buffers and repair. The spare
+fabric of release 1.3 added 209.3 um2 (2.94% of the cell area). The same growth
+and spares on the release 1.4 netlist give about 7,560 um2 of cells, and 12,760
+um2 with the memories.
+
+Outline
+~~~~~~~
+
+The die is the largest on the site grid (0.054 um) and row grid (0.27 um) within
+20,750 um2 at a height of 1.4 times the width. Its width is
+sqrt(20,750 / 1.4) = 121.74 um, rounded down to 2,254 sites, 121.716 um. Its
+height is the most whole rows that keep the area within the bound, 631 rows or
+170.370 um. The core keeps release 1.2's margin of 2.16 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.2
+     - Release 2.0
+   * - die
+     - 136.08 x 190.62 um, 25,939.6 um2
+     - 121.716 x 170.370 um, 20,736.8 um2 (79.9%)
+   * - height over width
+     - 1.401
+     - 1.3998
+   * - core
+     - 131.76 x 186.30 um, 24,546.9 um2
+     - 117.396 x 166.050 um, 19,493.6 um2
+   * - starting utilization
+     - 45.98%
+     - 58.06% (measured at the floorplan)
+   * - routed utilization, expected
+     - 51.0%
+     - about 65%, spares included
+
+Routed, the cells other than the memories are expected to take about 60% of the
+sites outside the memories and their halos (about 12,600 um2). Global placement
+therefore targets a density of 0.72 in place of 0.60, so that the placer leaves
+room for the tree, hold buffers and repair without spreading the lane logic away
+from its buffers.
+
+Memories
+~~~~~~~~
+
+The memories keep release 1.2's arrangement, scaled to the smaller core, so the
+data still flows from west to east. The 16 lane buffers stand in four rows of
+four on the west side, mirrored (MY) so that their M4 pins face east into the
+channel that holds each lane's receiver and reader logic. The rows are spread over
+the core height at a quarter of it, 41.51 um, which leaves 7.91 um between rows
+and 3.96 um above and below the field. Release 1.2 had 12.96 um between rows,
+and its bound of 10 um cannot be kept in a core of 166 um, because four buffers of
+33.6 um with 10 um gaps need 178.4 um. The bound in the settings is lowered to
+6 um, and routing between the rows is judged at global routing (Routing below).
+The columns keep the field at 62% of the core width after the 6 um input strip,
+16.70 um apart, at x = 10.075, 26.779, 43.483 and 60.187 um, each on the track
+phase of 0.139 um modulo 0.144 um that the M4 pins need.
+
+The two schedule RAMs stand at mid-height just east of the field, bank 0 mirrored
+(MY) at x = 76.95 um and bank 1 unmirrored (R0) 12 um further east, so their pins
+face each other across the channel that holds the barrier's mask reads, as in
+release 1.2. That leaves 13.9 um between bank 1 and the core's east edge. Every
+memory keeps its 2 um halo.
+
+Pins
+~~~~
+
+The pins keep release 1.2's edges, layers and order, spread evenly from 4 um
+inside one corner to 4 um inside the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Pitch, release 1.2
+     - Pitch, release 2.0
+   * - west
+     - M4
+     - 1,044
+     - 0.175 um
+     - 0.156 um (3.2 M4 tracks)
+   * - east
+     - M4
+     - 1,059
+     - 0.172 um
+     - 0.153 um (3.2 M4 tracks)
+   * - north
+     - M5
+     - 121
+     - 1.06 um
+     - 0.94 um
+
+Every pitch is over three M4 tracks (0.048 um) or many M5 tracks, so each pin
+keeps a free track on either side for its access.
+
+Routing
+~~~~~~~
+
+Signals stay on M2 to M7. The busiest cut is east to west through a row of the
+lane field, where each row's 260 write bits come in from the west pins and its
+256 read bits leave towards the crossbar. A register file blocks M1 to M4, so over
+a buffer only M6 runs east to west, 525 tracks at the 0.064 um pitch over its
+33.6 um. Between two rows the 7.91 um channel has 219 M2, 164 M4 and 123 M6
+tracks. With the global router's 25% reduction and the M6 straps the row band
+offers about 740 horizontal tracks against a demand of about 600 where the two
+buses overlap, against about 990 in release 1.2. Congestion is therefore expected
+in the field's middle columns, in the channels between rows, and it is judged
+from the congestion map at global routing.
+
+The 1,024 bits of the crossbar output cross the east region's 44.6 um to the east
+pins. That region has 1,059 pins on 166 um of edge and about 7,600 horizontal
+tracks after the reduction, so it is not expected to bind. The crossbar's slices
+and slot registers lie there between the schedule RAMs and the east registers, in
+about 80% of release 1.2's area.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.2's layers, widths and pitches, so it starts at the same
+offsets from the core's lower left corner, and the M8 and M9 straps at 10.8 um give
+eleven or twelve supply pins of each rail on M9. The block's power stays about
+145 mW (release 1.3, an estimate on the memories' typical views), while the area
+falls to 80%, so the current density rises by about 1.25 times. With the same
+strap pitch the static drop at a point scales about with the current density, so
+the expected drop is about 1.6% on VDD and 1.45% on VSS, against release 1.3's
+1.28% and 1.16%, under the 2% limit. These figures rest on the memories' typical
+views and are estimates.
+
+Clock trees and offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in release 1.2, with the tree builder bounded to 60 ps of
+skew. Its root and leaf sizes stay. The register field is about 10% shorter in
+each direction, so insertion is expected to fall by about 10% on ``clk_core``
+(about 225 ps against 250.6 ps) and less on the smaller receive trees. The memory
+clock pins are again taken off the tree and hung on early buffers. The tree stage
+derives each scheduled offset on the built tree, between 60 and 140 ps, from the
+setup slack into and out of the memories, so every offset is derived again for
+the new distances and none is carried over. The own clock check holds each offset
+within 150 ps and reports its per-sink table with its slack on both sides at SS
+and FF.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The budgets by path class are release 1.2's (Release 1.2, Budgets at 909 ps).
+Shorter wires help the classes that cross the die: lane read into the crossbar,
+the crossbar and the east ports, and the barrier loop between the schedule RAMs
+and the slot registers. They are expected to gain 10 to 20 ps at SS. They take
+from hold at FF, where data paths get shorter while the clock's insertion changes
+less, so more hold buffers are expected, within the 10% bound. The tighter lane
+field may lengthen detours in the channels between rows, so lane write and lane
+read are the classes to watch at placement.
+
+Hold buffers, SLVT and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair keeps release 1.2's margins and cells. Release 1.3 had 3.06% of area in
+hold buffers and 7.33% of cells in SLVT, well inside the limits of 10% and 25%,
+and release 2.0 is expected near those figures.
+
+Spare fabric
+~~~~~~~~~~~~
+
+The spares follow release 1.3's rules: 1 to 3% of the standard-cell area, every
+register within 20 um of a complete group's centre, and every cell of a group
+within 8 um of its centre. They go in by release 1.3's stage after routing, on
+the routed database, with their tie nets routed and the fill put back. That stage
+is proven, it leaves the closed layout's cells where they are, and the free sites
+after routing (about 4,300 um2 of fill) leave ample room. About 60 groups are
+expected, in proportion to the area.
+
+Scan
+~~~~
+
+The flop of ``FIFO_STATUS`` bit 9 is an ordinary register of the release 1.4
+netlist, so it is swapped for its scan twin and stitched by location like every
+other register, on one of the 16 chains. The scan shift simulation flushes every
+chain, this flop included.
+
+Figures derived again
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.2
+     - Release 2.0
+   * - ``die_area``, ``core_area``
+     - fixed boxes
+     - derived from the area bound, the aspect and the grids
+   * - ``core_utilization``
+     - 0.46
+     - 0.58
+   * - ``lane_row_gap_min``
+     - 10 um
+     - 6 um (rows at a quarter of the core height, 7.91 um apart)
+   * - ``place_density``
+     - 0.60
+     - 0.72
+   * - floorplan check's outline, utilization and gap
+     - release 1.2's
+     - release 2.0's
+   * - ``thread_count``
+     - 4
+     - 8, pinned, so the layout repeats
+
+The lane field share (0.62), input strip (6 um), schedule channel (12 um), halos
+(2 um), pin margin (4 um), tap distance (25 um), grid pitches and spare reach
+(20 um) are rules rather than figures of the old outline, and they stay.
