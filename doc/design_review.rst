@@ -451,3 +451,79 @@ The rule is kept, as the RTL, the gates and the model state it, and
 ``doc/interface.rst`` says that the ports cannot tell the two apart. The model's
 tests (``tests/test_model_full_seen.py``) check it cycle by cycle, and sign-off's
 equivalence check compares the register's next state.
+
+Findings on the release 2.0 plan
+--------------------------------
+
+The section "Release 2.0: compact outline" of ``doc/plan.rst`` was read against
+the requirements, the locked limits of the compact outline and the kit's LEF
+views before the first layout was routed, by a reviewer who had no part in the
+plan. Every derived figure was recomputed. The rows give each finding as a
+failing case, and the last column the check or layout run that shows it. Runs
+are named as in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan moved the floorplan check's starting utilization from 46% to 58% without saying why. The cells and memories (11,318.5 um2) need a core of 24,605 um2 at 46%, more than the whole die of 20,750 um2 that the release allows.
+     - serious
+     - The release's requirement sets the starting utilization aside and keeps every other target. The plan now says so and derives the 58% that the check holds.
+     - ``make compact-check-floorplan`` (58.16% against 58%)
+   * - C2
+     - The plan put the routed cells at 60% of the free sites. With the 2 um halos the free sites are about 10,900 um2, so about 7,560 um2 of cells take 69%, three points under the placement density of 0.72. The lane field loses 45% of its free area while the east region keeps 77%.
+     - serious
+     - The plan's figures are corrected, the lane field's overflow at global routing is named as the test, and a narrower field share with wider column channels is the fallback.
+     - Runs ``compact1`` to ``compact3``: global routing without real overflow and a detailed route without violation
+   * - C3
+     - Both schedule RAMs stand off the 0.144 um track phase that the lane buffers need for their M4 pins (0.054 and 0.110 um). By the lane buffers' rule their pins may not be reachable from M3 and M5.
+     - medium
+     - Kept. Both banks of release 1.2 stood off the phase too (0.036 um) and routed without a violation, and a bank has 75 pins against a lane buffer's 212. The plan states it.
+     - Runs ``compact1`` to ``compact3``: 0 detailed-route violations; sign-off ``drc``
+   * - C4
+     - The plan said every offset falls between 60 and 140 ps. Earlier layouts realized the lane write clocks at 16 to 37 ps and the read clocks at 54 to 90 ps. A read clock early by 110 ps would take setup from the read address while the 150 ps offset check passes. The plan also expected insertion to fall by 10%, although most of it is buffer delay.
+     - medium
+     - The plan gives each group's realized range and reads the setup of every ``raddr_in`` path after the tree. The insertion estimate is 10 to 30 ps less.
+     - Own clock check's offset table with its slack on both sides; sign-off ``slack``
+   * - C5
+     - Nothing in the plan covered the chip's integration. The M9 supply pins are 10 or 11 a rail, not 11 or 12, since 12 straps at 10.8 um need 120.4 um against a core of 117.4 um.
+     - medium
+     - The plan has an integration section and the corrected pin count, and ``doc/integration.rst`` gives the changes against release 1.4.
+     - The LEF that ``make`` writes, ``scripts/readback.py``
+   * - C6
+     - The plan's arithmetic for the row gaps was wrong (four rows with 10 um gaps need 164.4 um, or 168.4 um with halos, not 178.4 um), and the script's lowered bound of 6 um would pass a channel cut by a quarter.
+     - low
+     - The arithmetic is corrected. The floorplan check of the compact outline fails any gap under 7.5 um, against 7.85 um planned.
+     - ``make compact-check-floorplan``
+   * - C7
+     - The core of 166.05 um held 615 rows, an odd count, so its top rail was not its bottom rail, while release 1.0 kept whole pairs of rows.
+     - low
+     - The core keeps whole pairs of rows (614), and the odd row goes to the top margin of 2.43 um.
+     - ``make compact-check-floorplan`` failed the 615-row floorplan of ``compact1`` on its core box and passed ``compact2``
+   * - C8
+     - ``core_utilization`` of 0.58 could derive an outline of 121.77 x 170.48 um, over the area bound and off the grids, if the floorplan took it as release 1.0 did.
+     - low
+     - The floorplan takes the die and core boxes alone, and the setting is only the check's target. The plan says so.
+     - Floorplan log; sign-off ``goals`` (``die_area_um2``)
+   * - C9
+     - The plan expected about 60 spare groups. The 46 groups along the data flow are fixed by unit, not by area, so about 70 come out, and the plan named no check of the spare stage.
+     - low
+     - The plan expects about 70 and the spare census judges the fabric on the routed layout.
+     - ``make compact-census``
+
+The die and core arithmetic, the memory area, the column pitch and phase, the pin
+pitches, the track counts between the rows, the growth from the release 1.2
+layout, the scaling of the static drop, the signal layers and the scan chains
+found no fault.
+
+One finding came from the layout rather than the review. The plan put the spares
+in by release 1.3's stage after routing. On the routed ``compact1`` database that
+stage moved 270 spares over up to 12 rows, and the farthest cell stood 18.3 um
+from its group's centre, over the rule's 8 um. The spares now go in on the placed
+database and stay fixed (``flow/spares_placed.tcl``).

@@ -2000,7 +2000,10 @@ The die is the largest on the site grid (0.054 um) and row grid (0.27 um) within
 20,750 um2 at a height of 1.4 times the width. Its width is
 sqrt(20,750 / 1.4) = 121.74 um, rounded down to 2,254 sites, 121.716 um. Its
 height is the most whole rows that keep the area within the bound, 631 rows or
-170.370 um. The core keeps release 1.2's margin of 2.16 um on every side.
+170.370 um. The core keeps release 1.2's margin of 2.16 um below and beside it.
+It holds whole pairs of rows, as release 1.0's did, so that its top rail is the
+same net as its bottom one. 615 rows would fit, so the odd row goes to the top
+margin, which is 2.43 um, and the core has 614 rows.
 
 .. list-table::
    :header-rows: 1
@@ -2016,19 +2019,29 @@ height is the most whole rows that keep the area within the bound, 631 rows or
      - 1.3998
    * - core
      - 131.76 x 186.30 um, 24,546.9 um2
-     - 117.396 x 166.050 um, 19,493.6 um2
+     - 117.396 x 165.780 um, 19,461.9 um2
    * - starting utilization
      - 45.98%
-     - 58.06% (measured at the floorplan)
+     - 58.16%
    * - routed utilization, expected
      - 51.0%
      - about 65%, spares included
 
-Routed, the cells other than the memories are expected to take about 60% of the
-sites outside the memories and their halos (about 12,600 um2). Global placement
-therefore targets a density of 0.72 in place of 0.60, so that the placer leaves
-room for the tree, hold buffers and repair without spreading the lane logic away
-from its buffers.
+The specification's starting utilization of 46% cannot hold in this release. At
+46% the cells and memories (11,318.5 um2) would need a core of 24,605 um2, more
+than the whole die that the release allows, so the release's own requirement sets
+it aside and every other target stands. The floorplan check holds release 2.0 to
+58% instead, with the usual half point of tolerance.
+
+The memories and their 2 um halos take 8,573 um2, which leaves about 10,900 um2
+of sites. Routed, the other cells are expected to take about 69% of them, against
+about 45% in release 1.2. The loss falls mostly on the lane field, whose free area
+drops from about 6,700 to 3,650 um2 while the east region keeps about 77% of its
+own. Global placement therefore targets a density of 0.72 in place of 0.60, so
+that the placer leaves room for the tree, hold buffers and repair without
+spreading the lane logic away from its buffers. The lane field's overflow at
+global routing is the test of this figure, and the fallback is a narrower field
+share with wider channels between the columns.
 
 Memories
 ~~~~~~~~
@@ -2037,14 +2050,22 @@ The memories keep release 1.2's arrangement, scaled to the smaller core, so the
 data still flows from west to east. The 16 lane buffers stand in four rows of
 four on the west side, mirrored (MY) so that their M4 pins face east into the
 channel that holds each lane's receiver and reader logic. The rows are spread over
-the core height at a quarter of it, 41.51 um, which leaves 7.91 um between rows
-and 3.96 um above and below the field. Release 1.2 had 12.96 um between rows,
-and its bound of 10 um cannot be kept in a core of 166 um, because four buffers of
-33.6 um with 10 um gaps need 178.4 um. The bound in the settings is lowered to
-6 um, and routing between the rows is judged at global routing (Routing below).
+the core height at a quarter of it, 41.45 um, which leaves 7.85 um between rows
+and 3.92 um above and below the field. Release 1.2 had 12.96 um between rows.
+Four rows with gaps of 10 um and halos at both core edges need 168.4 um, more
+than the core's 165.78 um, so the widest equal gap is about 9 um with the field
+flush against the core edges. The quarter pitch is kept, because the strips above
+and below the field carry the input and read logic of the outer rows. The macro
+script's own bound is lowered to 6 um, and the floorplan check fails any gap
+under 7.5 um, so a row moved by more than a rounding step is caught. Routing
+between the rows is judged at global routing (Routing below).
 The columns keep the field at 62% of the core width after the 6 um input strip,
 16.70 um apart, at x = 10.075, 26.779, 43.483 and 60.187 um, each on the track
-phase of 0.139 um modulo 0.144 um that the M4 pins need.
+phase of 0.139 um modulo 0.144 um that the M4 pins need. The schedule RAMs have
+the same pin geometry but stand off that phase (0.054 and 0.110 um), as both
+banks of release 1.2 did (0.036 um) without a routing violation at their pins,
+since a bank has 75 pins against a lane buffer's 212. The detailed route's
+violation count at the bank pins decides.
 
 The two schedule RAMs stand at mid-height just east of the field, bank 0 mirrored
 (MY) at x = 76.95 um and bank 1 unmirrored (R0) 12 um further east, so their pins
@@ -2109,8 +2130,10 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps release 1.2's layers, widths and pitches, so it starts at the same
-offsets from the core's lower left corner, and the M8 and M9 straps at 10.8 um give
-eleven or twelve supply pins of each rail on M9. The block's power stays about
+offsets from the core's lower left corner. The M9 straps at 10.8 um give 10 or 11
+supply pins of each rail across the 117.4 um core, against 12 and 13 in release
+1.2. The drop estimate still assumes that the chip lands on every M9 strap at
+most 43 um apart along it. The block's power stays about
 145 mW (release 1.3, an estimate on the memories' typical views), while the area
 falls to 80%, so the current density rises by about 1.25 times. With the same
 strap pitch the static drop at a point scales about with the current density, so
@@ -2123,12 +2146,17 @@ Clock trees and offsets
 
 The trees are built as in release 1.2, with the tree builder bounded to 60 ps of
 skew. Its root and leaf sizes stay. The register field is about 10% shorter in
-each direction, so insertion is expected to fall by about 10% on ``clk_core``
-(about 225 ps against 250.6 ps) and less on the smaller receive trees. The memory
+each direction. Most of the insertion is buffer delay, which the outline does not
+change, so insertion is expected to fall by 10 to 30 ps on ``clk_core`` and less
+on the smaller receive trees. The memory
 clock pins are again taken off the tree and hung on early buffers. The tree stage
-derives each scheduled offset on the built tree, between 60 and 140 ps, from the
-setup slack into and out of the memories, so every offset is derived again for
-the new distances and none is carried over. The own clock check holds each offset
+derives each scheduled offset on the built tree from the setup slack into and out
+of the memories, aiming between 60 and 140 ps, so every offset is derived again
+for the new distances and none is carried over. The realized offsets differ by
+group, as in the earlier releases: the write clocks of the lane buffers come out
+at about 20 to 40 ps, the read clocks at 50 to 90 ps and the schedule banks at 60
+to 140 ps. A read clock that comes out early takes setup from the read address,
+so the setup of every ``raddr_in`` path is read after the tree. The own clock check holds each offset
 within 150 ps and reports its per-sink table with its slack on both sides at SS
 and FF.
 
@@ -2156,11 +2184,18 @@ Spare fabric
 
 The spares follow release 1.3's rules: 1 to 3% of the standard-cell area, every
 register within 20 um of a complete group's centre, and every cell of a group
-within 8 um of its centre. They go in by release 1.3's stage after routing, on
-the routed database, with their tie nets routed and the fill put back. That stage
-is proven, it leaves the closed layout's cells where they are, and the free sites
-after routing (about 4,300 um2 of fill) leave ample room. About 60 groups are
-expected, in proportion to the area.
+within 8 um of its centre. The groups and their centres come from release 1.3's
+group script, which places 46 groups along the data flow and fills in a grid
+behind them where a register is out of reach, about 70 in all. In release 1.3 the
+groups went into the free sites of the routed database. At this density that
+leaves too little free room near a centre: on the first routed compact layout,
+legalisation moved 270 spares over up to 12 rows, and the farthest cell stood
+18.3 um from its centre against the rule's 8 um. The spares therefore go in on
+the placed database, ahead of the clock tree. Each cell takes the free site
+nearest its group's centre, and the design's cells are legalised round them, so
+the tree, repair and routing see the spares from the start. The spares then stay
+fixed, because the later legalisation of the tree and repair stages carried a few
+of them just past 8 um (8.42 um at most, run ``compact2``).
 
 Scan
 ~~~~
@@ -2182,6 +2217,9 @@ Figures derived again
    * - ``die_area``, ``core_area``
      - fixed boxes
      - derived from the area bound, the aspect and the grids
+   * - core margin at the top
+     - 2.16 um
+     - 2.43 um (whole pairs of rows)
    * - ``core_utilization``
      - 0.46
      - 0.58
@@ -2191,9 +2229,12 @@ Figures derived again
    * - ``place_density``
      - 0.60
      - 0.72
+   * - spare fabric
+     - after routing
+     - on the placed database
    * - floorplan check's outline, utilization and gap
      - release 1.2's
-     - release 2.0's
+     - release 2.0's (58%, gap of 7.5 um)
    * - ``thread_count``
      - 4
      - 8, pinned, so the layout repeats
@@ -2201,3 +2242,15 @@ Figures derived again
 The lane field share (0.62), input strip (6 um), schedule channel (12 um), halos
 (2 um), pin margin (4 um), tap distance (25 um), grid pitches and spare reach
 (20 um) are rules rather than figures of the old outline, and they stay.
+
+Integration
+~~~~~~~~~~~
+
+Release 2.0 is a new footprint, so none of release 1.4's views can stand in for
+it. The chip takes a new LEF of 121.716 x 170.370 um with the same 2,224 ports,
+on the same edges, layers and order, at the pitches above. The supply pins are
+the M9 straps, fewer than before, and the chip's grid must land on each of them
+as before. Liberty for both modes at SS, TT and FF, the netlists, SPEF, SDC of
+each mode, the GDS and the spare map are made again. ``doc/integration.rst``
+gives what changes against release 1.4: footprint, pin positions, power pins,
+port timing and power.

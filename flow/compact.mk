@@ -38,3 +38,101 @@ compact-flow-checks: compact-place
 # worst setup into every endpoint of the placed layout by class, before any repair
 compact-placed-classes: compact-place
 	$(call placed_classes,$(COMPACT_FLOW_DIR),$(GRADE_SDC_DIR)/func.sdc,$(COMPACT_DIR)/checks/placed)
+
+# spare fabric on the placed database, ahead of the clock tree, so legalisation makes room for
+# each group at its centre; the compact make runs it between detailed placement and the tree
+COMPACT_SPARE_GROUPS = $(COMPACT_FLOW_DIR)/spare_groups.tsv
+ifeq ($(FLOW_DIR),$(COMPACT_FLOW_DIR))
+export CTS_INPUT_DB = spares_placed.odb
+$(FLOW_DIR)/stamps/spares_placed: flow/spares_placed.tcl flow/spare_groups.tcl flow/spare_settings.tcl flow/corners.tcl \
+  flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_DIR)/placed.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/spares_placed.odb: $(FLOW_DIR)/stamps/spares_placed
+	SPARE_BASE_DB=placed.odb RELEASE_FLOW_DIR=$(FLOW_DIR) SPARE_GROUPS=$(COMPACT_SPARE_GROUPS) $(LAYOUT_RUN) \
+	  flow/spare_groups.tcl > $(FLOW_DIR)/spare_groups.log 2>&1 || (tail -20 $(FLOW_DIR)/spare_groups.log; false)
+	SPARE_GROUPS=$(COMPACT_SPARE_GROUPS) $(LAYOUT_RUN) flow/spares_placed.tcl > $(FLOW_DIR)/spares_placed.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/spares_placed.log; false)
+$(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/spares_placed.odb
+endif
+
+.PHONY: compact-spares compact-layout compact-views compact-map
+compact-spares: $(METAL_DIR)/stamps/src
+	$(COMPACT_MAKE) $(COMPACT_FLOW_DIR)/spares_placed.odb
+
+# routed layout and its hand-off views by the spare base's rules, then the spare map
+COMPACT_VIEW_FILES = $(subst $(SPARE_LAYOUT_DIR)/,$(COMPACT_LAYOUT_DIR)/,$(SPARE_VIEW_FILES))
+COMPACT_MAP = $(COMPACT_LAYOUT_DIR)/link_sync_spares.tsv
+compact-layout: $(METAL_DIR)/stamps/src
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DIR)/final.def
+compact-views: compact-layout
+	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" $(COMPACT_VIEW_FILES)
+	$(MAKE) --no-print-directory $(COMPACT_MAP)
+ifndef GRADE_SETTINGS
+$(COMPACT_LAYOUT_DIR)/final.def: | compact-layout
+endif
+
+COMPACT_CENSUS = python3 scripts/spare_census.py --lef $(CHECK_LEFS) --groups $(COMPACT_SPARE_GROUPS) \
+  --settings flow/spare_settings.tcl --scan-chains $(COMPACT_FLOW_DIR)/scan_chains.txt
+compact-map: $(COMPACT_MAP)
+$(COMPACT_MAP): $(COMPACT_LAYOUT_DIR)/final.def scripts/spare_census.py flow/spare_settings.tcl
+	@mkdir -p $(COMPACT_DIR)/checks
+	$(COMPACT_CENSUS) --def $(COMPACT_LAYOUT_DIR)/final.def --json $(COMPACT_DIR)/checks/spare_census.json --map $@ \
+	  > $(COMPACT_DIR)/checks/spare_census.txt 2>&1 || (tail -20 $(COMPACT_DIR)/checks/spare_census.txt; false)
+
+$(COMPACT_FLOW_DIR)/offsets_%.tsv: $(COMPACT_LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl \
+  $(COMPACT_SETTINGS_FILE)
+	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_FLOW_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) TIMING_CORNER=$* \
+	  OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(COMPACT_FLOW_DIR)/offsets_$*.log 2>&1 \
+	  || (tail -20 $(COMPACT_FLOW_DIR)/offsets_$*.log; false)
+doc/offsets.rst: $(COMPACT_FLOW_DIR)/offsets_ss.tsv $(COMPACT_FLOW_DIR)/offsets_ff.tsv
+OFFSET_LAYOUTS += --layout "Release 2.0, compact outline" $(COMPACT_FLOW_DIR)/offsets_ss.tsv $(COMPACT_FLOW_DIR)/offsets_ff.tsv
+
+# small copy of the layout picture
+doc/link_sync_compact.png: $(COMPACT_LAYOUT_DIR)/link_sync.png
+	convert $< -resize 400x -colors 64 PNG8:$@
+
+.PHONY: compact-signoff-slack compact-own-checks compact-paths compact-readback compact-census compact-slvt-paths
+compact-signoff-slack: compact-views
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/compact_slack -j $(SIGNOFF_JOBS)
+
+# own checks on the compact outline, with its own starting utilization and die
+COMPACT_CHECKS = LAYOUT_DEF=$(COMPACT_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(COMPACT_LAYOUT_DIR)/link_sync.v \
+  LAYOUT_SPEF=$(COMPACT_LAYOUT_DIR)/link_sync_ss.spef LAYOUT_SPEF_FF=$(COMPACT_LAYOUT_DIR)/link_sync_ff.spef \
+  FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REPORT=$(COMPACT_FLOW_DIR)/floorplan.log \
+  SCAN_CHAINS=$(COMPACT_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(COMPACT_DIR)/checks CHECK_SPARES=spare_ \
+  FROZEN_OUTLINE="121.716 170.37" FLOORPLAN_UTILIZATION=58.06
+compact-own-checks: compact-views
+	$(MAKE) --no-print-directory -k own-checks $(COMPACT_CHECKS)
+
+compact-census: compact-views
+	@mkdir -p $(COMPACT_DIR)/checks
+	$(COMPACT_CENSUS) --def $(COMPACT_LAYOUT_DIR)/final.def --json $(COMPACT_DIR)/checks/spare_census.json
+
+compact-readback: compact-views
+	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def readback \
+	  READBACK_REF=build/signoff/link_sync_compact READBACK_DIR=$(COMPACT_DIR)/readback \
+	  READBACK_LIMITS=signoff/link_sync_compact.limits.toml
+
+compact-paths:
+	python3 scripts/path_classes.py build/signoff/link_sync_compact/timing
+
+compact-slvt-paths: compact-views
+	python3 scripts/slvt_paths.py --def $(COMPACT_LAYOUT_DIR)/final.def --sdc $(GRADE_SDC_DIR)/func.sdc \
+	  --spef $(COMPACT_LAYOUT_DIR)/link_sync_ss.spef --lef $(CHECK_LEFS) --libs $(CHECK_LIBS_SS) \
+	  --openroad $(OPENROAD) --threads 4 --work $(COMPACT_DIR)/checks/slvt --json $(COMPACT_DIR)/checks/slvt.json
+
+# checks of the placed layout, for every landing
+.PHONY: compact-check-floorplan compact-equiv-placed compact-equiv-routed compact-early-signoff
+compact-check-floorplan: compact-place
+	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) python3 scripts/check_floorplan.py $(COMPACT_FLOW_DIR)/placed.json \
+	  flow/settings.tcl compact
+
+compact-equiv-placed: compact-place
+	$(COMPACT_MAKE) equiv-placed EQUIV_DIR=$(COMPACT_DIR)/equiv
+
+compact-equiv-routed: compact-views
+	$(COMPACT_MAKE) equiv-routed EQUIV_DIR=$(COMPACT_DIR)/equiv EQUIV_ROUTED=$(COMPACT_LAYOUT_DIR)/$(TOP).v
+
+compact-early-signoff: compact-place
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW_DIR)/placed.def --out build/signoff/compact_early \
+	  -j $(SIGNOFF_JOBS)

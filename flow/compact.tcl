@@ -18,12 +18,15 @@ set die_height [expr {$die_rows * $row_height}]
 if {abs($die_height / $die_width - $outline_aspect) > 0.01} {
   error "outline [format %.3f $die_width] x [format %.3f $die_height] um is not $outline_aspect times as tall as wide"
 }
+# the core holds whole pairs of rows, so its top rail is that of its bottom; an odd row goes to the margin
+set core_rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+set core_rows [expr {$core_rows - $core_rows % 2}]
 set die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]]
 set core_area [list $core_margin $core_margin [format %.3f [expr {$die_width - $core_margin}]] \
-  [format %.3f [expr {$die_height - $core_margin}]]]
+  [format %.3f [expr {$core_margin + $core_rows * $row_height}]]]
 # starting utilization of the release 1.4 netlist with its scan twins on this core (plan)
 set core_utilization 0.58
-unset die_width die_height die_rows
+unset die_width die_height die_rows core_rows
 
 # lane buffers: four rows of four fill the core's height, 7.9 um apart
 set lane_row_gap_min 6.0

@@ -1,5 +1,9 @@
 source flow/corners.tcl
-read_db $flow_dir/placed.odb
+if {[info exists ::env(CTS_INPUT_DB)]} {
+  read_db $flow_dir/$::env(CTS_INPUT_DB)
+} else {
+  read_db $flow_dir/placed.odb
+}
 set ::clock_tree_built 0
 source flow/timing.tcl
 

@@ -1,6 +1,11 @@
 source flow/corners.tcl
 source flow/spare_settings.tcl
-read_db $::env(RELEASE_FLOW_DIR)/route.odb
+# the routed release by default, or a placed database where spares go in before the route
+if {[info exists ::env(SPARE_BASE_DB)]} {
+  read_db $::env(RELEASE_FLOW_DIR)/$::env(SPARE_BASE_DB)
+} else {
+  read_db $::env(RELEASE_FLOW_DIR)/route.odb
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the placed design and the flow settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py PLACED_JSON SETTINGS_TCL
+Usage: check_floorplan.py PLACED_JSON SETTINGS_TCL [OUTLINE]
+OUTLINE is release (the outline frozen with the RTL, the default) or compact (release 2.0).
 Exits 1 on any miss, 2 when an input can't be read.
 """
 import json
@@ -9,15 +10,17 @@ import re
 import subprocess
 import sys
 
-DIE_AREA = (0.0, 0.0, 136.08, 190.62)
-CORE_AREA = (2.16, 2.16, 133.92, 188.46)
+# die, core, starting utilization and least gap between lane buffer rows of each outline
+OUTLINES = {
+    "release": ((0.0, 0.0, 136.08, 190.62), (2.16, 2.16, 133.92, 188.46), 0.46, 10.0),
+    "compact": ((0.0, 0.0, 121.716, 170.37), (2.16, 2.16, 119.556, 167.94), 0.58, 7.5),
+}
+DIE_AREA, CORE_AREA, STARTING_UTILIZATION, LANE_ROW_GAP_UM = OUTLINES["release"]
 OUTLINE_TOLERANCE_UM = 0.001
-STARTING_UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 OUTLINE_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 2.0
-LANE_ROW_GAP_UM = 10.0
 LANE_BUFFER = "fakeregfile_128x64"
 LANE_ORIENT = "MY"
 CHAIN_COUNT = 16
@@ -156,9 +159,12 @@ def check(report, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
+    global DIE_AREA, CORE_AREA, STARTING_UTILIZATION, LANE_ROW_GAP_UM
+    if len(sys.argv) not in (3, 4) or len(sys.argv) == 4 and sys.argv[3] not in OUTLINES:
         print(__doc__.strip(), file=sys.stderr)
         return 2
+    if len(sys.argv) == 4:
+        DIE_AREA, CORE_AREA, STARTING_UTILIZATION, LANE_ROW_GAP_UM = OUTLINES[sys.argv[3]]
     try:
         with open(sys.argv[1]) as handle:
             report = json.load(handle)

@@ -64,10 +64,12 @@ cell-mix-check:
 
 # die size frozen with the RTL
 FROZEN_OUTLINE := 136.08 190.62
+FLOORPLAN_UTILIZATION := 46.0
 
 floorplan-check:
 	$(PYTHON) $(CHECK_SCRIPTS)floorplan_targets.py --floorplan-report $(FLOORPLAN_REPORT) \
-	  --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) --outline $(FROZEN_OUTLINE) --json $(CHECK_DIR)/floorplan.json
+	  --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) --outline $(FROZEN_OUTLINE) \
+	  --utilization $(FLOORPLAN_UTILIZATION) --json $(CHECK_DIR)/floorplan.json
 
 scan-shift-check:
 	$(PYTHON) $(CHECK_SCRIPTS)scan_shift_sim.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) \
