@@ -301,8 +301,8 @@ Found by sign-off in the grade
    * - G10
      - The release bench in 1 ps precision at ``+period_ns=0.909`` rounds the core's half period to 455 ps, while ``clk_cfg`` keeps 9,090 ps, so ten core cycles no longer fill one ``clk_cfg`` period and run ``test=barrier`` fails three checks (run ``grade_whole1``).
      - serious
-     - The grade's design file builds the bench at 100 fs, in which both clocks are exact.
-     - Grade sign-off ``bench``, ``coverage``, ``mutants``
+     - The grade's design file builds the bench at 100 fs, in which both clocks are exact. That precision reaches only files without a directive of their own, so the bench kept 1 ps and its clocks were exact only in Verilator. ``tb/link_sync_compact_tb.sv`` drives the four clocks in 100 fs (``runs/bench-precision.rst``).
+     - Grade sign-off ``bench``, ``coverage``, ``mutants``; ``make bench-compact``
    * - G11
      - The release bench clocks ``clk_cfg`` at ten core periods, 9.09 ns at the grade's period, so no run applies the specified 10 ns and sign-off's power check refuses the workload (run ``grade_whole2``), which leaves IR drop unmeasured.
      - serious

@@ -868,3 +868,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-1.4.rst``
+   * - bench precision (the release 1.4 bench in the simulator at 909 ps, RTL and synthesized netlist, by hand)
+     - ``67ef535``
+     - ``barrier`` failed through ``link_sync_1100_tb`` at a 910 ps core; all twelve runs passed through ``link_sync_compact_tb`` at 909.0 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench-precision.rst``
