@@ -10,6 +10,7 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/compact.mk
 include tb/gate_bench.mk
+include tb/compact_bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/link_sync.toml

@@ -65,10 +65,10 @@
     }
   ],
   "bench": {
-    "top": "link_sync_1100_tb",
+    "top": "link_sync_compact_tb",
     "files": [
       "build/grade_1100_metal/src/tb/link_sync_tb.sv",
-      "tb/link_sync_1100_tb.sv"
+      "tb/link_sync_compact_tb.sv"
     ],
     "inc": [],
     "data": [

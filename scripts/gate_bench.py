@@ -35,6 +35,15 @@ def read_design(path):
 # a run is picked by its +test name, and the first entry of that name is taken
 def pick_runs(bench, names):
     runs = []
+    # every run of the design file, a run with more plusargs named after them as well
+    if names == ["all"]:
+        for entry in bench.get("plusargs", []):
+            words = entry.split()
+            label = "-".join(word.lstrip("+").replace("test=", "") for word in words)
+            runs.append((label, words))
+        if not runs:
+            raise ReadError("the bench has no runs")
+        return runs
     for name in names:
         for entry in bench.get("plusargs", []):
             words = entry.split()
@@ -97,7 +106,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", required=True, help="design JSON with the bench and its runs")
-    parser.add_argument("--runs", nargs="+", required=True, help="test names of the bench's runs")
+    parser.add_argument("--runs", nargs="+", required=True, help="test names of the bench's runs, or all")
     parser.add_argument("--models", nargs="+", required=True, help="macro and cell models that the bench supplies")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty for the other models")

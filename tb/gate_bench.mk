@@ -46,3 +46,11 @@ metal-bench-old: $(METAL_DIR)/stamps/src
 	$(GATE_BENCH) --netlist $(SPARE_LAYOUT_DIR)/$(TOP).v --design $(METAL_DESIGN_JSON) \
 	  --models $(METAL_BENCH_MODELS) --work $(GATE_BENCH_DIR)/metal_old --expect-failure \
 	  --report $(METAL_DIR)/checks/bench_old.txt
+
+# every run of the compact configuration's bench on the routed release 2.0 netlist, through the bench
+# top that keeps the core at 909 ps in the simulator
+.PHONY: compact-bench-gates
+compact-bench-gates: GATE_BENCH_RUNS = all
+compact-bench-gates: $(METAL_DIR)/stamps/src
+	$(GATE_BENCH) --netlist $(COMPACT_LAYOUT_DIR)/$(TOP).v --design $(COMPACT_DESIGN_JSON) \
+	  --models $(METAL_BENCH_MODELS) --work $(GATE_BENCH_DIR)/compact --report $(COMPACT_DIR)/checks/bench_gates.txt
