@@ -1,3 +1,9 @@
+# folders of the release 1.1 eco, set ahead of the includes because the release's rules
+# leave out their recipes for the eco's own targets in its sub-makes
+ECO_DIR ?= build/eco
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk

@@ -1,7 +1,6 @@
 # functional eco on the release 1.0 layout: patched sources, their synthesis and
 # the eco stages on the routed database
 
-ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN_JSON := designs/link_sync_eco.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/xcheck.patch eco/model.patch
@@ -32,8 +31,6 @@ $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 	$(SYNTH_RUN) $(ECO_DIR)/synth $(TOP) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth/synth.log; false)
 
 # the eco stage reads the release's routed database and parasitics
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_LAYOUT_DIR = $(ECO_DIR)/layout
 ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 ECO_LIBERTY = $(foreach flavor,LVT RVT,$(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib.gz)))

@@ -46,8 +46,12 @@ $(eval $(call backend_stage,route,$(FLOW_DIR)/cts.odb,,route.odb))
 # final database, def, netlist and parasitics
 $(FLOW_DIR)/stamps/finish: flow/finish.tcl $(FLOW_DIR)/route.odb $(BACKEND_COMMON) FORCE
 	$(stamp)
+# the eco's sub-makes point FLOW_DIR and LAYOUT_DIR at its folders, whose final.def, eco.odb and
+# eco stamp take their recipes from eco/eco.mk, so these rules add only prerequisites there
 $(LAYOUT_DIR)/final.def: $(FLOW_DIR)/stamps/finish
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 	ROUTED_DB=route.odb $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; false)
+endif
 
 # constraints of each mode as the timer holds them on the routed layout
 $(LAYOUT_DIR)/link_sync_%.sdc: $(LAYOUT_DIR)/final.def flow/write_sdc.tcl flow/corners.tcl $(SDC_FILES)
@@ -78,9 +82,13 @@ $(LAYOUT_DIR)/link_sync.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 # eco on the routed database, then the hand-off again from its result
 # it reads the parasitics that finish extracted from route.odb
 $(FLOW_DIR)/stamps/eco: flow/eco.tcl $(FLOW_DIR)/route.odb $(FLOW_DIR)/stamps/finish $(BACKEND_COMMON) FORCE | $(LAYOUT_DIR)/final.def
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 	$(stamp)
+endif
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 	$(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; false)
+endif
 $(FLOW_DIR)/stamps/eco_finish: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/views.tcl flow/write_sdc.tcl flow/physical_netlist.tcl \
   scripts/merge_gds.py flow/picture.tcl
 	ROUTED_DB=eco.odb $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/eco_finish.log 2>&1 || (tail -20 $(FLOW_DIR)/eco_finish.log; false)

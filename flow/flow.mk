@@ -29,11 +29,17 @@ synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/grid.odb
 place: $(FLOW_DIR)/placed.json
 
+# eco-equiv-routed points FLOW_DIR at the eco's folder, whose synthesis takes its recipes from
+# eco/eco.mk, so these rules add only prerequisites there
 $(FLOW_DIR)/stamps/synth: tools/tools.mk tools/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) FORCE
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 	$(stamp)
+endif
 $(NETLIST): $(FLOW_DIR)/stamps/synth
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 	@mkdir -p $(FLOW_DIR)/synth
 	$(SYNTH_RUN) $(FLOW_DIR)/synth $(TOP) $(RTL_FILES) > $(FLOW_DIR)/synth/synth.log 2>&1 || (tail -20 $(FLOW_DIR)/synth/synth.log; false)
+endif
 
 # stage, its script, the database it reads, other inputs
 define layout_stage
