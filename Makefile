@@ -29,9 +29,9 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, the grade's spare base, and the
-# metal-only fix on that base
-all: finish views eco-views grade-views offsets spare-views metal-views metal-synth
+# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, the grade's spare base, the
+# metal-only fix on that base, and release 2.0 in the compact outline
+all: finish views eco-views grade-views offsets spare-views metal-views metal-synth compact-views
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
@@ -42,7 +42,7 @@ test: $(METAL_DIR)/stamps/src
 
 layout: finish
 
-# whole sign-off of the five layouts from the committed sources, each followed by the checks that
+# whole sign-off of the six layouts from the committed sources, each followed by the checks that
 # it leaves to the project; every step runs, and the target fails if any failed
 signoff: all
 	status=0; \
@@ -59,6 +59,9 @@ signoff: all
 	$(MAKE) -k metal-own-checks metal-slvt-paths metal-lef-compare metal-xcheck metal-xcheck-negative metal-readback \
 	  metal-paths metal-census metal-wires metal-gds-compare metal-gds-compare-negative metal-changed-paths \
 	  metal-bench-gates metal-bench-old || status=1; \
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k compact-own-checks compact-check-floorplan compact-slvt-paths metal-xcheck compact-readback compact-paths \
+	  compact-census compact-bench-gates bench-compact || status=1; \
 	exit $$status
 
 # between layouts
@@ -72,5 +75,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png doc/link_sync_1100_metal.png
+picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png doc/link_sync_1100_metal.png doc/link_sync_compact.png
 .PHONY: picture

@@ -59,17 +59,40 @@ endif
 compact-spares: $(METAL_DIR)/stamps/src
 	$(COMPACT_MAKE) $(COMPACT_FLOW_DIR)/spares_placed.odb
 
-# routed layout and its hand-off views by the spare base's rules, then the spare map
+# the routed database extracted, the last violations repaired by the eco stage on a copy of it,
+# and the final database, def, netlist and parasitics from the eco's result
+COMPACT_ECO_DIR = $(COMPACT_DIR)/eco
+COMPACT_COMMON = flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILE) \
+  $(GRADE_SDC_FILES)
+COMPACT_ROUTED_DIR = $(COMPACT_DIR)/routed
 COMPACT_VIEW_FILES = $(subst $(SPARE_LAYOUT_DIR)/,$(COMPACT_LAYOUT_DIR)/,$(SPARE_VIEW_FILES))
 COMPACT_MAP = $(COMPACT_LAYOUT_DIR)/link_sync_spares.tsv
-compact-layout: $(METAL_DIR)/stamps/src
-	$(COMPACT_MAKE) $(COMPACT_LAYOUT_DIR)/final.def
-compact-views: compact-layout
-	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" $(COMPACT_VIEW_FILES)
-	$(MAKE) --no-print-directory $(COMPACT_MAP)
+.PHONY: compact-routed compact-eco
+compact-routed: $(METAL_DIR)/stamps/src
+	$(COMPACT_MAKE) LAYOUT_DIR=$(COMPACT_ROUTED_DIR) $(COMPACT_ROUTED_DIR)/final.def
+compact-eco: $(COMPACT_ECO_DIR)/eco.odb
+compact-layout: $(COMPACT_LAYOUT_DIR)/final.def
 ifndef GRADE_SETTINGS
-$(COMPACT_LAYOUT_DIR)/final.def: | compact-layout
+$(COMPACT_ROUTED_DIR)/final.def: | compact-routed
+$(COMPACT_ECO_DIR)/stamps/eco: flow/eco.tcl $(COMPACT_COMMON) $(COMPACT_ROUTED_DIR)/final.def FORCE
+	$(stamp)
+$(COMPACT_ECO_DIR)/eco.odb: $(COMPACT_ECO_DIR)/stamps/eco
+	cp $(COMPACT_FLOW_DIR)/route.odb $(COMPACT_FLOW_DIR)/route_ss.spef $(COMPACT_FLOW_DIR)/route_ff.spef $(COMPACT_ECO_DIR)/
+	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_ECO_DIR) $(LAYOUT) -exit -no_init -threads $(COMPACT_THREADS) \
+	  flow/eco.tcl > $(COMPACT_ECO_DIR)/eco.log 2>&1 || (tail -20 $(COMPACT_ECO_DIR)/eco.log; false)
+$(COMPACT_ECO_DIR)/stamps/finish: flow/finish.tcl $(COMPACT_COMMON) $(COMPACT_ECO_DIR)/eco.odb FORCE
+	$(stamp)
+$(COMPACT_LAYOUT_DIR)/final.def: $(COMPACT_ECO_DIR)/stamps/finish
+	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_ECO_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) ROUTED_DB=eco.odb \
+	  $(LAYOUT) -exit -no_init -threads $(COMPACT_THREADS) flow/finish.tcl > $(COMPACT_ECO_DIR)/finish.log 2>&1 \
+	  || (tail -20 $(COMPACT_ECO_DIR)/finish.log; false)
+	rm -f $(COMPACT_VIEW_FILES)
 endif
+
+# hand-off views by the spare base's rules, then the spare map
+compact-views: $(COMPACT_LAYOUT_DIR)/final.def
+	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_VIEW_FILES)
+	$(MAKE) --no-print-directory $(COMPACT_MAP)
 
 COMPACT_CENSUS = python3 scripts/spare_census.py --lef $(CHECK_LEFS) --groups $(COMPACT_SPARE_GROUPS) \
   --settings flow/spare_settings.tcl --scan-chains $(COMPACT_FLOW_DIR)/scan_chains.txt

@@ -32,3 +32,7 @@ unset die_width die_height die_rows core_rows
 set lane_row_gap_min 6.0
 # global placement target density over the free sites, with room for repair (plan)
 set place_density 0.72
+
+# the scan enable tree, constant in both modes' constraints, is repaired for slew by the eco
+# stage; the flow's timer left a BUFx2 of it driving 12 buffers at up to 369 ps at SS
+set eco_free_ports {scan_en 0}

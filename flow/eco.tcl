@@ -41,7 +41,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+# the timer holds a port under case analysis constant and leaves the slew of the tree behind it
+# alone, so a layout can name such ports to be freed for the electrical repair alone
+if {![info exists eco_free_ports]} {
+  set eco_free_ports {}
+}
+dict for {port value} $eco_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+dict for {port value} $eco_free_ports {
+  set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 

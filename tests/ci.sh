@@ -1,6 +1,6 @@
 #!/bin/bash
 # every landing: function checks of release 1.0, of the eco and of the metal fix, the
-# grade's bench at 909 ps, the flows of release 1.0 and of the 1.1 GHz grade through placement, the
+# grade's bench at 909 ps, the flows of release 1.0 and of release 2.0 through placement, the
 # proofs of their netlists, early sign-off, the floorplan targets, the sign-off
 # configurations and the unit tests
 cd "$(dirname "$0")/.."
@@ -81,25 +81,25 @@ metal_function_wait() {
   verdict build/ci/metal_function.log && grep -q '^PASS  bench' build/ci/metal_function.log
 }
 
-# the grade's flow runs beside that of release 1.0, four threads each
-grade_flow_start() {
-  make grade-place > build/ci/grade_flow.log 2>&1 &
-  grade_flow_pid=$!
+# release 2.0's flow runs beside that of release 1.0
+compact_flow_start() {
+  make compact-place > build/ci/compact_flow.log 2>&1 &
+  compact_flow_pid=$!
 }
 
-grade_flow_wait() {
-  [ -n "$grade_flow_pid" ] || return 1
-  wait "$grade_flow_pid"
+compact_flow_wait() {
+  [ -n "$compact_flow_pid" ] || return 1
+  wait "$compact_flow_pid"
   local status=$?
-  tail -n 5 build/ci/grade_flow.log
+  tail -n 5 build/ci/compact_flow.log
   return $status
 }
 
-grade_early_signoff() {
-  signoff run signoff/link_sync_1100.toml --early build/grade_1100/flow/placed.def --out build/ci/grade_early -j 4 \
-    > build/ci/grade_early.log 2>&1
-  tail -n 15 build/ci/grade_early.log
-  verdict build/ci/grade_early.log
+compact_early_signoff() {
+  signoff run signoff/link_sync_compact.toml --early build/compact/flow/placed.def --out build/ci/compact_early -j 4 \
+    > build/ci/compact_early.log 2>&1
+  tail -n 15 build/ci/compact_early.log
+  verdict build/ci/compact_early.log
 }
 
 early_signoff() {
@@ -124,17 +124,17 @@ step function function_checks
 step grade-bench grade_bench_wait
 step eco-patches eco_function_start
 step metal-patches metal_function_start
-step grade-flow-start grade_flow_start
+step compact-flow-start compact_flow_start
 step flow make place
 step flow-checks make flow-checks
 step equivalence make equiv-placed
 step early early_signoff
 step floorplan make check_floorplan
-step grade-flow grade_flow_wait
-step grade-flow-checks make grade-flow-checks
-step grade-equivalence make grade-equiv-placed
-step grade-early grade_early_signoff
-step grade-floorplan make grade-check-floorplan
+step compact-flow compact_flow_wait
+step compact-flow-checks make compact-flow-checks
+step compact-equivalence make compact-equiv-placed
+step compact-early compact_early_signoff
+step compact-floorplan make compact-check-floorplan
 step eco-function eco_function_wait
 step metal-function metal_function_wait
 step configurations configurations
