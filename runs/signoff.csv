@@ -67,6 +67,23 @@ link_sync_1100_spare,setup_slack_ns,0.029408
 link_sync_1100_spare,synth_cells,35910
 link_sync_1100_spare,timed_endpoints,38659
 link_sync_1100_spare,wire_length_um,513836
+link_sync_compact,bench_cycles,3000
+link_sync_compact,bench_cycles_per_step,2
+link_sync_compact,bench_lane_bits_per_cycle,64
+link_sync_compact,bench_release_latency_cycles,4
+link_sync_compact,cell_area_um2,7342.08
+link_sync_compact,core_area_um2,19461.9
+link_sync_compact,die_area_um2,20736.8
+link_sync_compact,excepted_endpoints,1162
+link_sync_compact,exceptions,14
+link_sync_compact,hold_slack_ns,0.00925
+link_sync_compact,max_delays_ns,0.909
+link_sync_compact,period_ns,0.909
+link_sync_compact,power_mw,145.642
+link_sync_compact,setup_slack_ns,0.065174
+link_sync_compact,synth_cells,36299
+link_sync_compact,timed_endpoints,38663
+link_sync_compact,wire_length_um,482976
 link_sync_eco,bench_cycles,3000
 link_sync_eco,bench_cycles_per_step,2
 link_sync_eco,bench_lane_bits_per_cycle,64
