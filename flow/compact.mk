@@ -90,8 +90,11 @@ $(COMPACT_LAYOUT_DIR)/final.def: $(COMPACT_ECO_DIR)/stamps/finish
 endif
 
 # hand-off views by the spare base's rules, then the spare map
+# the views, constraints, physical netlist and offsets read the final database that the eco stage's
+# folder holds
 compact-views: $(COMPACT_LAYOUT_DIR)/final.def
-	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def $(COMPACT_VIEW_FILES)
+	$(COMPACT_MAKE) FLOW_DIR=$(COMPACT_ECO_DIR) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def \
+	  $(COMPACT_VIEW_FILES)
 	$(MAKE) --no-print-directory $(COMPACT_MAP)
 
 COMPACT_CENSUS = python3 scripts/spare_census.py --lef $(CHECK_LEFS) --groups $(COMPACT_SPARE_GROUPS) \
@@ -102,13 +105,13 @@ $(COMPACT_MAP): $(COMPACT_LAYOUT_DIR)/final.def scripts/spare_census.py flow/spa
 	$(COMPACT_CENSUS) --def $(COMPACT_LAYOUT_DIR)/final.def --json $(COMPACT_DIR)/checks/spare_census.json --map $@ \
 	  > $(COMPACT_DIR)/checks/spare_census.txt 2>&1 || (tail -20 $(COMPACT_DIR)/checks/spare_census.txt; false)
 
-$(COMPACT_FLOW_DIR)/offsets_%.tsv: $(COMPACT_LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl \
+$(COMPACT_ECO_DIR)/offsets_%.tsv: $(COMPACT_LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl \
   $(COMPACT_SETTINGS_FILE)
-	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_FLOW_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) TIMING_CORNER=$* \
-	  OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(COMPACT_FLOW_DIR)/offsets_$*.log 2>&1 \
-	  || (tail -20 $(COMPACT_FLOW_DIR)/offsets_$*.log; false)
-doc/offsets.rst: $(COMPACT_FLOW_DIR)/offsets_ss.tsv $(COMPACT_FLOW_DIR)/offsets_ff.tsv
-OFFSET_LAYOUTS += --layout "Release 2.0, compact outline" $(COMPACT_FLOW_DIR)/offsets_ss.tsv $(COMPACT_FLOW_DIR)/offsets_ff.tsv
+	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_ECO_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) TIMING_CORNER=$* \
+	  OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(COMPACT_ECO_DIR)/offsets_$*.log 2>&1 \
+	  || (tail -20 $(COMPACT_ECO_DIR)/offsets_$*.log; false)
+doc/offsets.rst: $(COMPACT_ECO_DIR)/offsets_ss.tsv $(COMPACT_ECO_DIR)/offsets_ff.tsv
+OFFSET_LAYOUTS += --layout "Release 2.0, compact outline" $(COMPACT_ECO_DIR)/offsets_ss.tsv $(COMPACT_ECO_DIR)/offsets_ff.tsv
 
 # small copy of the layout picture
 doc/link_sync_compact.png: $(COMPACT_LAYOUT_DIR)/link_sync.png
@@ -132,7 +135,7 @@ compact-census: compact-views
 	$(COMPACT_CENSUS) --def $(COMPACT_LAYOUT_DIR)/final.def --json $(COMPACT_DIR)/checks/spare_census.json
 
 compact-readback: compact-views
-	$(COMPACT_MAKE) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def readback \
+	$(COMPACT_MAKE) FLOW_DIR=$(COMPACT_ECO_DIR) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def readback \
 	  READBACK_REF=build/signoff/link_sync_compact READBACK_DIR=$(COMPACT_DIR)/readback \
 	  READBACK_LIMITS=signoff/link_sync_compact.limits.toml
 
