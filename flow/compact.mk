@@ -162,3 +162,12 @@ compact-equiv-routed: compact-views
 compact-early-signoff: compact-place
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW_DIR)/placed.def --out build/signoff/compact_early \
 	  -j $(SIGNOFF_JOBS)
+
+# port timing of the views against release 1.4's, for the chip; a report, since the outline moved
+.PHONY: compact-lib-compare
+compact-lib-compare: compact-views metal-views
+	@mkdir -p $(COMPACT_DIR)/checks
+	for corner in ss ff; do \
+	  python3 scripts/lib_compare.py $(METAL_LAYOUT_DIR)/link_sync_$$corner.lib $(COMPACT_LAYOUT_DIR)/link_sync_$$corner.lib \
+	    --json $(COMPACT_DIR)/checks/lib_compare_$$corner.json || exit 1; \
+	done
