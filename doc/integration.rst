@@ -248,6 +248,40 @@ the views from ``build/grade_1100_metal/layout/``, and these differ for it:
   21 spares of the fix and ``free`` for the rest. The spare census still finds
   every register within 19.4 um of a complete group's centre.
 
+Release 2.0, compact outline
+----------------------------
+
+Release 2.0 has the function of release 1.4 in a new footprint, so it replaces
+the block in the chip's floorplan rather than in its old place, and none of
+release 1.4's views serve it. The chip takes the views from
+``build/compact/layout/``. The figures below are from the whole sign-off run
+``compact_whole2``, the LEF that ``make`` writes and ``make compact-lib-compare``
+(``runs/release-2.0.rst``).
+
+- Footprint: 121.716 x 170.370 um (20,736.8 um2), against 136.08 x 190.62 um. The
+  core is inset by 2.16 um, and 2.43 um at the top.
+- Pins: the same 2,224 signal ports on the same edges and layers, in the same
+  order along each edge (sign-off ``frozen``, ``pin_order``), spread from 4 um
+  inside each corner. The pitch is 0.156 um on the west edge and 0.153 um on the
+  east, both on M4, and 0.948 um on the north edge, on M5. Every pin moves, so the
+  abutting PHYs and the east array route to the new positions in the LEF.
+- Supply: 11 M9 straps of each rail, 1.6 um wide at a pitch of 10.8 um, VDD from
+  x = 5.96 um and VSS from x = 8.56 um, running from y = 2.151 to 167.949 um,
+  against 12 and 13 before. The chip's grid must land on every strap at most 43 um
+  apart along it, as before. The block's own static drop is then 1.04% on VDD and
+  0.86% on VSS at SS, an estimate on the memories' typical views.
+- Power: 145.6 mW on the workload at SS, against 145.5 mW (estimate).
+- Port timing: the same ports and as many arcs as release 1.4. At SS the west lanes'
+  input setup rose by up to 17.1 ps (141.4 ps), the east array's outputs fell by
+  about 20 ps (682.5 ps worst), the register port's input setup fell by 53.8 ps
+  and its hold by 20.0 ps, and ``cfg_rdata`` rose by 9.7 ps (646.9 ps). Every
+  path through a port meets its budget in the limits, by sign-off's ``slack``.
+- Scan: the chains keep their ports, but four of them now hold registers of
+  another clock, so ``scan_in`` and ``scan_out`` bits 3, 4, 7 and 8 are timed
+  against a different clock than in release 1.4. ``FIFO_STATUS`` bit 9 is on a
+  chain, so the X source that release 1.4 left in capture is gone.
+- Spares: 69 groups in ``link_sync_spares.tsv``, every one free.
+
 Hand-off views
 --------------
 

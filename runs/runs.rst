@@ -869,7 +869,7 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - ``release-1.4.rst``
    * - bench precision (the release 1.4 bench in the simulator at 909 ps, RTL and synthesized netlist, by hand)
-     - ``67ef535``
+     - ``8d413ff``
      - ``barrier`` failed through ``link_sync_1100_tb`` at a 910 ps core; all twelve runs passed through ``link_sync_compact_tb`` at 909.0 ps
      - -
      - -
@@ -878,3 +878,93 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``bench-precision.rst``
+   * - ``csyn1`` (synthesis of the release 1.4 sources for release 2.0)
+     - ``1304c15``
+     - synthesis
+     - -0.033 (estimate)
+     - -0.356
+     - -
+     - -
+     - -
+     - 10,596 (Liberty, memories included)
+     - ``release-2.0.rst``
+   * - ``compact1`` (first compact layout, 615 rows, spares by release 1.3's stage after routing)
+     - ``1304c15``
+     - routed; spare stage failed the 8 um spread (18.3 um)
+     - +0.0238 (global route)
+     - 0
+     - +0.0102
+     - 0 (96 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - -
+     - ``release-2.0.rst``
+   * - ``compact1b`` (spares on the placed database, 615 rows)
+     - working tree before ``86c5128``
+     - routed with views; sign-off ``--only slack,electrical`` as ``compact1b_slack``
+     - +0.0214 (sign-off)
+     - 0
+     - +0.0089 (sign-off)
+     - 0
+     - 0
+     - -
+     - ``release-2.0.rst``
+   * - ``compact2`` (core of 614 rows)
+     - working tree before ``86c5128``
+     - routed; census failed the spread (8.42 um), the tree stage's legalisation had moved 3 spares
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``release-2.0.rst``
+   * - ``compact3`` (spares held fixed; whole sign-off as ``compact_whole1``, with the compact bench top of ``b4de471``)
+     - ``86c5128``
+     - SIGNOFF FAIL: lock (tb/bench.mk), electrical (5 pins of the scan enable tree at 352 ps against 320), record
+     - +0.0652
+     - 0
+     - +0.0062
+     - 0
+     - 0
+     - 7,320
+     - ``release-2.0.rst``
+   * - ``compact4`` (eco stage with the scan enable freed for the electrical repair; whole sign-off as ``compact_whole2``, ``--record``)
+     - ``c2c7dff``
+     - SIGNOFF PASS, 29 checks
+     - +0.0652
+     - 0
+     - +0.0093
+     - 0
+     - 0
+     - 7,342
+     - ``release-2.0.rst``
+   * - ``compact_readback1`` (``make compact-readback`` on ``compact4``)
+     - ``20cfec3``
+     - 12 faults: the views were written from the database before the eco
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.0.rst``
+   * - ``compact_readback2`` (views from the eco's database)
+     - ``f3b579e``
+     - passed with no fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.0.rst``
+   * - ``compact_gates`` (``make compact-bench-gates`` on ``compact4``)
+     - ``20cfec3``
+     - all twelve bench runs passed on the routed netlist in the simulator
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.0.rst``
