@@ -29,14 +29,9 @@ schedule RAMs' pins, which stand off the lane buffers' track phase, routed clean
 (finding C3).
 
 Release 1.3's spare stage then put 70 groups into the free sites of the routed
-database. At 65% utilization it found too little room near the centres:
-
-.. code-block:: text
-
-   [WARNING DPL-9537] On the routed layout 270 cell(s) moved over 12 rows, spare_lane_b5_write_flop_0 by 17.1 um
-   spares: farthest cell 18.3 um from its group centre
-
-The rule is 8 um. ``flow/spares_placed.tcl`` now puts the groups in on the placed
+database. At 65% utilization it found too little room near the centres. Its
+legalisation moved 270 spares over up to 12 rows, and the farthest cell stood
+18.3 um from its group's centre (``tools/log_excerpts.rst``). The rule is 8 um. ``flow/spares_placed.tcl`` now puts the groups in on the placed
 database, before the clock tree. Each cell takes the free site nearest its group's
 centre, and the design's cells are legalised round them. On ``compact1b`` the
 farthest cell stood 7.6 um from its centre, and a partial sign-off
