@@ -146,11 +146,14 @@ def test_floorplan_outline_moved():
     assert "frozen at 136.08 x 190.62 um" in output
 
 
-def placed_check(report):
+def placed_check(report, outline=None):
     environment = dict(os.environ)
     environment.setdefault("FLOW_HOME", str(KIT.parents[1]))
-    result = subprocess.run([sys.executable, str(SCRIPTS / "check_floorplan.py"), str(report),
-                             str(ROOT / "flow" / "settings.tcl")], cwd=ROOT, env=environment,
+    arguments = [str(report), str(ROOT / "flow" / "settings.tcl")]
+    if outline:
+        environment["GRADE_SETTINGS"] = "flow/compact.tcl"
+        arguments.append(outline)
+    result = subprocess.run([sys.executable, str(SCRIPTS / "check_floorplan.py"), *arguments], cwd=ROOT, env=environment,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
     return result.returncode, result.stdout
 
@@ -171,6 +174,25 @@ def test_placed_outline_moved(tmp_path):
     code, output = placed_check(moved)
     assert code == 1, output
     assert "outline: die 0 0 137.16 190.62, frozen at 0 0 136.08 190.62" in output
+
+
+def test_placed_compact_outline(tmp_path):
+    report = json.loads((CASES / "check_floorplan" / "bad_placed.json").read_text())
+    report["die"] = [0.0, 0.0, 121.716, 170.37]
+    report["core"] = [2.16, 2.16, 119.556, 168.21]
+    report["starting_utilization"] = 0.5816
+    compact = tmp_path / "compact.json"
+    compact.write_text(json.dumps(report))
+    code, output = placed_check(compact, "compact")
+    assert code == 1, output
+    assert "outline: core 2.16 2.16 119.556 168.21, frozen at 2.16 2.16 119.556 167.94" in output
+    assert "outline: die" not in output
+    assert "starting utilization" not in output.split("MISS", 1)[1]
+
+
+def test_placed_unknown_outline():
+    code, output = placed_check(CASES / "check_floorplan" / "bad_placed.json", "narrow")
+    assert code == 2, output
 
 
 def test_floorplan_cut_short(tmp_path):
