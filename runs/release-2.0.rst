@@ -167,6 +167,29 @@ the scan ports' by up to 90 ps. Four scan chains changed their clock domain, so 
 related clocks of ``scan_in`` and ``scan_out`` bits 3, 4, 7 and 8 differ
 (``doc/integration.rst``, Release 2.0).
 
+Release build
+-------------
+
+.. code-block:: text
+
+   git clone ... && git checkout f3b579e      # build/ linked to an empty folder
+   make signoff SIGNOFF_JOBS=10               # 152 minutes, no failed step (run rel20)
+   signoff run signoff/link_sync_compact.toml --release   # SIGNOFF PASS, 16 minutes (run compact_release)
+
+Run ``rel20`` rebuilt every layout from the committed files. Releases 1.0 to 1.4
+came out byte for byte (``final.def`` 203f083a, 02465dd4, b60570de, f19d5887 and
+c0ee3c97), and release 2.0 as 49250202, the layout of ``compact4``. All six
+configurations ended in **SIGNOFF PASS** (29 checks for ``link_sync.toml`` and
+30 for each of the others), and every own check after them passed: the release
+1.4 bench failed on release 1.3's netlist as it must, and release 2.0's twelve
+bench runs passed at gate level and in the simulator. The compact sign-off gave
+the figures of ``compact_whole2``. ``make`` made ``doc/offsets.rst`` again with
+the compact layout's section, committed after the release commit. The release
+run ``compact_release`` on the same layout, built in the working folder, passed
+with ``release`` true and nothing left out. ``.ci/run`` on a fresh clone of
+``5eb7003`` with an empty ``HOME`` passed 20 of 20 steps in 9 minutes (run
+``ci20``).
+
 Not run
 -------
 

@@ -968,3 +968,33 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-2.0.rst``
+   * - ``rel20`` (``make signoff SIGNOFF_JOBS=10`` on a fresh clone)
+     - ``f3b579e``
+     - six configurations, SIGNOFF PASS each; every own check passed; layouts byte for byte
+     - +0.0652 (release 2.0)
+     - 0
+     - +0.0093
+     - 0
+     - 0
+     - 7,342
+     - ``release-2.0.rst``
+   * - ``compact_release`` (sign-off ``--release`` of release 2.0)
+     - ``f3b579e``
+     - release bars, SIGNOFF PASS, 30 checks
+     - +0.0652
+     - 0
+     - +0.0093
+     - 0
+     - 0
+     - 7,342
+     - ``release-2.0.rst``
+   * - ``ci20`` (``.ci/run`` on a fresh clone, empty ``HOME``)
+     - ``5eb7003``
+     - 20 of 20 steps passed, 9 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.0.rst``
