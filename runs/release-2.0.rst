@@ -193,7 +193,9 @@ with ``release`` true and nothing left out. ``.ci/run`` on a fresh clone of
 Not run
 -------
 
-The gate-level runs start from registers at 0 and take no cell delays. No layout
+The placed utilization is reported, not bounded: ``build/compact/flow/placed.json``
+gives 6,716.0 um2 of placed cells, 61.2% with the memories, between the starting
+58.16% and the routed 65.4%. The gate-level runs start from registers at 0 and take no cell delays. No layout
 of a narrower lane field or wider channels was made, since the first field routed.
 The scan enable tree was freed from case analysis only in the eco's electrical
 repair, and the other nets behind constants (``scan_mode``, the resets in
