@@ -61,8 +61,16 @@ resized 2 cells and inserted 2 buffers on that tree, and its hold repair at a 5 
 margin added 264 hold buffers and resized 98 cells. 531 nets were routed again,
 with no violation.
 
-Run ``compact_whole2`` (``--record``) on that layout, ``compact4``, ended in
-**SIGNOFF PASS** with 29 checks passed.
+Run ``compact_whole2`` (``--record``, commit ``c2c7dff``) on that layout,
+``compact4``, ended in **SIGNOFF PASS** with 29 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 182 s
+   PASS  ir           2 of 2 items passed, 627 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... die_area_um2=20737 core_area_um2=19462 cell_area_um2=7342.1 wire_length_um=4.8298e+05 power_mw=145.64 period_ns=0.909 setup_slack_ns=0.065174 hold_slack_ns=0.00925 ...
+   SIGNOFF PASS link_sync_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The read-back of the views first failed with 12 faults (``compact_readback1``),
 among them a physical netlist 115 instances short and the register port's hold
@@ -175,6 +183,18 @@ Release build
    git clone ... && git checkout f3b579e      # build/ linked to an empty folder
    make signoff SIGNOFF_JOBS=10               # 152 minutes, no failed step (run rel20)
    signoff run signoff/link_sync_compact.toml --release   # SIGNOFF PASS, 16 minutes (run compact_release)
+
+The six verdicts of ``rel20``, and the release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS link_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_1100_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_1100_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults    (compact_release, report.json release true, not_run empty)
 
 Run ``rel20`` rebuilt every layout from the committed files. Releases 1.0 to 1.4
 came out byte for byte (``final.def`` 203f083a, 02465dd4, b60570de, f19d5887 and
