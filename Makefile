@@ -15,6 +15,7 @@ include flow/grade.mk
 include flow/spare.mk
 include flow/metal.mk
 include flow/compact.mk
+include flow/release21.mk
 include tb/gate_bench.mk
 include tb/compact_bench.mk
 

@@ -1,0 +1,54 @@
+# release 2.1: the release 2.0 sources with the patches of eco/release21/, laid out again by the
+# compact flow in the same outline
+
+RELEASE21_DIR ?= build/release21
+RELEASE21_SRC = $(RELEASE21_DIR)/src
+RELEASE21_DESIGN_JSON := designs/link_sync_release21.json
+RELEASE21_SIGNOFF_CONFIG := signoff/link_sync_release21.toml
+RELEASE21_PATCHES := $(sort $(wildcard eco/release21/*.patch))
+RELEASE21_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(RELEASE21_DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+# patches of releases 1.1 and 1.4 first, then release 2.1's; a patch that needs fuzz fails
+.PHONY: release21-src
+release21-src: $(RELEASE21_DIR)/stamps/src
+$(RELEASE21_DIR)/stamps/src: $(ECO_PATCHES) $(METAL_PATCHES) $(RELEASE21_PATCHES) \
+  $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/cells/*.sv model/*.py))
+	rm -rf $(RELEASE21_SRC)
+	mkdir -p $(RELEASE21_SRC) $(dir $@)
+	cp -r rtl tb model $(RELEASE21_SRC)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(RELEASE21_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(RELEASE21_SRC) < $$patch || exit 1; \
+	done
+	find $(RELEASE21_SRC) -type f | sort | xargs cat | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+$(RELEASE21_RTL_FILES): $(RELEASE21_DIR)/stamps/src
+
+# every bench run of the design file in the simulator, through the top that clocks it in 100 fs
+RELEASE21_BENCH_DIR := $(BENCH_DIR)/release21
+RELEASE21_BENCH_SOURCES = $(RELEASE21_RTL_FILES) $(sort $(wildcard $(RELEASE21_SRC)/rtl/macros/*.sv)) $(BENCH_CELLS) \
+  $(RELEASE21_SRC)/tb/link_sync_tb.sv tb/link_sync_compact_tb.sv
+.PHONY: bench-release21
+bench-release21: $(RELEASE21_DIR)/stamps/src
+	mkdir -p $(RELEASE21_BENCH_DIR)
+	printf '%s\n' $(RELEASE21_BENCH_SOURCES) > $(RELEASE21_BENCH_DIR)/bench.f
+	python3 -c "import json; print('\n'.join(json.load(open('$(RELEASE21_DESIGN_JSON)'))['bench']['plusargs']))" \
+	  > $(RELEASE21_BENCH_DIR)/runs.txt
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo $$args | sed 's/+//g; s/[ =]/_/g'); \
+	  $(FOURSTATE_SIM) -f $(RELEASE21_BENCH_DIR)/bench.f --top link_sync_compact_tb --seed $(FOURSTATE_SEED) \
+	    $$args +period_ns=$(COMPACT_BENCH_PERIOD) > $(RELEASE21_BENCH_DIR)/$$name.log 2>&1; \
+	  tb/bench_verdict.sh $(RELEASE21_BENCH_DIR)/$$name.log $$? "release 2.1 $$args" || status=1; \
+	done < $(RELEASE21_BENCH_DIR)/runs.txt; \
+	exit $$status
+
+# four-state X check of the patched sources
+RELEASE21_XCHECK_SOURCES = $(sort $(wildcard $(RELEASE21_SRC)/rtl/*.sv)) $(sort $(wildcard $(RELEASE21_SRC)/rtl/macros/*.sv)) \
+  $(BENCH_CELLS) $(RELEASE21_SRC)/tb/xcheck_tb.sv
+.PHONY: release21-xcheck
+release21-xcheck: $(RELEASE21_DIR)/stamps/src
+	printf '%s\n' $(RELEASE21_XCHECK_SOURCES) > $(RELEASE21_DIR)/xcheck.f
+	$(FOURSTATE_SIM) -f $(RELEASE21_DIR)/xcheck.f --top xcheck_tb --seed $(FOURSTATE_SEED) > $(RELEASE21_DIR)/xcheck.log 2>&1; \
+	code=$$?; grep -v warning $(RELEASE21_DIR)/xcheck.log | tail -n 3; \
+	test $$code -eq 0 && tail -n 1 $(RELEASE21_DIR)/xcheck.log | grep -qx "XCHECK PASS"
