@@ -30,39 +30,28 @@ PYTEST ?= python3 -m pytest
 .DEFAULT_GOAL := all
 .PHONY: all lint test signoff signoff-slack ci layout views
 
-# release 1.0, the eco of release 1.1 on it, the 1.1 GHz grade, the grade's spare base, the
-# metal-only fix on that base, and release 2.0 in the compact outline
-all: finish views eco-views grade-views offsets spare-views metal-views metal-synth compact-views
+# release 1.0, release 2.0 in the compact outline, which release 2.1's frozen ports, pins and
+# outline are compared with, and release 2.1
+all: finish views compact-views release21-views offsets
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
 
-# the reference model's tests of release 1.4 read the patched model
-test: $(METAL_DIR)/stamps/src
+# the reference model's tests read the patched models of releases 1.1, 1.4 and 2.1
+test: $(ECO_DIR)/stamps/src $(METAL_DIR)/stamps/src $(RELEASE21_DIR)/stamps/src
 	$(PYTEST) -q tests
 
 layout: finish
 
-# whole sign-off of the six layouts from the committed sources, each followed by the checks that
-# it leaves to the project; every step runs, and the target fails if any failed
+# whole sign-off of releases 1.0 and 2.1 from the committed sources, each followed by the checks
+# that it leaves to the project; every step runs, and the target fails if any failed
 signoff: all
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks xcheck readback READBACK_REF=build/signoff/link_sync || status=1; \
-	$(MAKE) -k eco-own-checks eco-xcheck eco-readback || status=1; \
-	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k grade-own-checks grade-slvt-paths grade-lef-compare grade-xcheck grade-readback grade-paths || status=1; \
-	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k spare-own-checks spare-slvt-paths spare-lef-compare spare-xcheck spare-readback spare-paths spare-census \
-	  spare-census-negative || status=1; \
-	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k metal-own-checks metal-slvt-paths metal-lef-compare metal-xcheck metal-xcheck-negative metal-readback \
-	  metal-paths metal-census metal-wires metal-gds-compare metal-gds-compare-negative metal-changed-paths \
-	  metal-bench-gates metal-bench-old || status=1; \
-	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k compact-own-checks compact-check-floorplan compact-slvt-paths metal-xcheck compact-readback compact-paths \
-	  compact-census compact-bench-gates bench-compact || status=1; \
+	$(SIGNOFF) run $(RELEASE21_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k release21-own-checks release21-check-floorplan release21-slvt-paths release21-xcheck release21-readback \
+	  release21-paths release21-census release21-bench-gates bench-release21 || status=1; \
 	exit $$status
 
 # between layouts
@@ -76,5 +65,5 @@ ci:
 doc/link_sync.png: build/layout/link_sync.png
 	convert $< -resize 400x -colors 64 PNG8:$@
 
-picture: doc/link_sync.png doc/link_sync_eco.png doc/link_sync_1100.png doc/link_sync_1100_spare.png doc/link_sync_1100_metal.png doc/link_sync_compact.png
+picture: doc/link_sync.png doc/link_sync_release21.png
 .PHONY: picture

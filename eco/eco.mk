@@ -67,7 +67,7 @@ eco-views: $(ECO_LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) LAYOUT_DIR=$(ECO_LAYOUT_DIR) -o $(ECO_LAYOUT_DIR)/final.def \
 	  $(ECO_VIEW_FILES)
 
-# offsets of the eco layout, by the release's rules; doc/offsets.rst is made in flow/grade.mk
+# offsets of the eco layout, by the release's rules
 $(eval $(call offset_layout,Release 1.1,$(ECO_FLOW_DIR),$(ECO_LAYOUT_DIR)))
 
 # own checks of the eco layout; the starting utilization is the release's

@@ -119,7 +119,7 @@ endef
 # one section of doc/offsets.rst a layout
 $(eval $(call offset_layout,Release 1.0,$(FLOW_DIR),$(LAYOUT_DIR)))
 
-# doc/offsets.rst itself is made in eco/eco.mk, once the eco layout is added
+# doc/offsets.rst itself is made in flow/release21.mk, from the layouts that make builds
 
 # the views read back as a parent design reads them, against a whole sign-off run
 READBACK_REF ?= build/signoff/link_sync

@@ -7,6 +7,11 @@ COMPACT_LAYOUT_DIR = $(COMPACT_DIR)/layout
 COMPACT_DESIGN_JSON := designs/link_sync_compact.json
 COMPACT_SETTINGS_FILE := flow/compact.tcl
 COMPACT_SIGNOFF_CONFIG := signoff/link_sync_compact.toml
+COMPACT_SIGNOFF_NAME = $(basename $(notdir $(COMPACT_SIGNOFF_CONFIG)))
+# sources and partial sign-off folders of the release that these rules lay out
+COMPACT_SRC ?= $(METAL_SRC)
+COMPACT_SRC_STAMP ?= $(METAL_DIR)/stamps/src
+COMPACT_RUN_PREFIX ?= compact
 # the layout's thread count, pinned so that the layout repeats
 COMPACT_THREADS := 8
 
@@ -21,15 +26,15 @@ COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(C
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-flow-checks \
   compact-check-floorplan compact-placed-classes
 
-compact-synth: $(METAL_DIR)/stamps/src
+compact-synth: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) synth
-compact-floorplan: $(METAL_DIR)/stamps/src
+compact-floorplan: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) floorplan
-compact-place: $(METAL_DIR)/stamps/src
+compact-place: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) place
-compact-cts: $(METAL_DIR)/stamps/src
+compact-cts: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) cts
-compact-route: $(METAL_DIR)/stamps/src
+compact-route: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) route
 
 compact-flow-checks: compact-place
@@ -56,7 +61,7 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/spares_placed.odb
 endif
 
 .PHONY: compact-spares compact-layout compact-views compact-map
-compact-spares: $(METAL_DIR)/stamps/src
+compact-spares: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) $(COMPACT_FLOW_DIR)/spares_placed.odb
 
 # the routed database extracted, the last violations repaired by the eco stage on a copy of it,
@@ -68,7 +73,7 @@ COMPACT_ROUTED_DIR = $(COMPACT_DIR)/routed
 COMPACT_VIEW_FILES = $(subst $(SPARE_LAYOUT_DIR)/,$(COMPACT_LAYOUT_DIR)/,$(SPARE_VIEW_FILES))
 COMPACT_MAP = $(COMPACT_LAYOUT_DIR)/link_sync_spares.tsv
 .PHONY: compact-routed compact-eco
-compact-routed: $(METAL_DIR)/stamps/src
+compact-routed: $(COMPACT_SRC_STAMP)
 	$(COMPACT_MAKE) LAYOUT_DIR=$(COMPACT_ROUTED_DIR) $(COMPACT_ROUTED_DIR)/final.def
 compact-eco: $(COMPACT_ECO_DIR)/eco.odb
 compact-layout: $(COMPACT_LAYOUT_DIR)/final.def
@@ -110,8 +115,6 @@ $(COMPACT_ECO_DIR)/offsets_%.tsv: $(COMPACT_LAYOUT_DIR)/final.def scripts/offset
 	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_ECO_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) TIMING_CORNER=$* \
 	  OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(COMPACT_ECO_DIR)/offsets_$*.log 2>&1 \
 	  || (tail -20 $(COMPACT_ECO_DIR)/offsets_$*.log; false)
-doc/offsets.rst: $(COMPACT_ECO_DIR)/offsets_ss.tsv $(COMPACT_ECO_DIR)/offsets_ff.tsv
-OFFSET_LAYOUTS += --layout "Release 2.0, compact outline" $(COMPACT_ECO_DIR)/offsets_ss.tsv $(COMPACT_ECO_DIR)/offsets_ff.tsv
 
 # small copy of the layout picture
 doc/link_sync_compact.png: $(COMPACT_LAYOUT_DIR)/link_sync.png
@@ -119,14 +122,15 @@ doc/link_sync_compact.png: $(COMPACT_LAYOUT_DIR)/link_sync.png
 
 .PHONY: compact-signoff-slack compact-own-checks compact-paths compact-readback compact-census compact-slvt-paths
 compact-signoff-slack: compact-views
-	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/compact_slack -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/$(COMPACT_RUN_PREFIX)_slack -j $(SIGNOFF_JOBS)
 
 # own checks on the compact outline, with its own starting utilization and die
+COMPACT_UTILIZATION ?= 58.06
 COMPACT_CHECKS = LAYOUT_DEF=$(COMPACT_LAYOUT_DIR)/final.def LAYOUT_NETLIST=$(COMPACT_LAYOUT_DIR)/link_sync.v \
   LAYOUT_SPEF=$(COMPACT_LAYOUT_DIR)/link_sync_ss.spef LAYOUT_SPEF_FF=$(COMPACT_LAYOUT_DIR)/link_sync_ff.spef \
   FUNC_SDC=$(GRADE_SDC_DIR)/func.sdc FLOORPLAN_REPORT=$(COMPACT_FLOW_DIR)/floorplan.log \
   SCAN_CHAINS=$(COMPACT_FLOW_DIR)/scan_chains.txt CHECK_DIR=$(COMPACT_DIR)/checks CHECK_SPARES=spare_ \
-  FROZEN_OUTLINE="121.716 170.37" FLOORPLAN_UTILIZATION=58.06
+  FROZEN_OUTLINE="121.716 170.37" FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION)
 compact-own-checks: compact-views
 	$(MAKE) --no-print-directory -k own-checks $(COMPACT_CHECKS)
 
@@ -136,11 +140,11 @@ compact-census: compact-views
 
 compact-readback: compact-views
 	$(COMPACT_MAKE) FLOW_DIR=$(COMPACT_ECO_DIR) SHIFT_VIEW_CORNERS="$(SPARE_SHIFT_CORNERS)" -o $(COMPACT_LAYOUT_DIR)/final.def readback \
-	  READBACK_REF=build/signoff/link_sync_compact READBACK_DIR=$(COMPACT_DIR)/readback \
+	  READBACK_REF=build/signoff/$(COMPACT_SIGNOFF_NAME) READBACK_DIR=$(COMPACT_DIR)/readback \
 	  READBACK_LIMITS=signoff/link_sync_compact.limits.toml
 
 compact-paths:
-	python3 scripts/path_classes.py build/signoff/link_sync_compact/timing
+	python3 scripts/path_classes.py build/signoff/$(COMPACT_SIGNOFF_NAME)/timing
 
 compact-slvt-paths: compact-views
 	python3 scripts/slvt_paths.py --def $(COMPACT_LAYOUT_DIR)/final.def --sdc $(GRADE_SDC_DIR)/func.sdc \
@@ -160,7 +164,7 @@ compact-equiv-routed: compact-views
 	$(COMPACT_MAKE) equiv-routed EQUIV_DIR=$(COMPACT_DIR)/equiv EQUIV_ROUTED=$(COMPACT_LAYOUT_DIR)/$(TOP).v
 
 compact-early-signoff: compact-place
-	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW_DIR)/placed.def --out build/signoff/compact_early \
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_FLOW_DIR)/placed.def --out build/signoff/$(COMPACT_RUN_PREFIX)_early \
 	  -j $(SIGNOFF_JOBS)
 
 # port timing of the views against release 1.4's, for the chip; a report, since the outline moved

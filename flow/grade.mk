@@ -91,8 +91,6 @@ $(GRADE_FLOW_DIR)/offsets_%.tsv: $(GRADE_LAYOUT_DIR)/final.def scripts/offset_ta
 OFFSET_REPORTS += $(GRADE_FLOW_DIR)/offsets_ss.tsv $(GRADE_FLOW_DIR)/offsets_ff.tsv
 OFFSET_LAYOUTS += --layout "Release 1.2, 1.1 GHz grade" $(GRADE_FLOW_DIR)/offsets_ss.tsv $(GRADE_FLOW_DIR)/offsets_ff.tsv
 
-doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
-	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
 
 # the grade's layout is made by its own make, ahead of its offsets
 ifndef GRADE_SETTINGS

@@ -52,3 +52,47 @@ release21-xcheck: $(RELEASE21_DIR)/stamps/src
 	$(FOURSTATE_SIM) -f $(RELEASE21_DIR)/xcheck.f --top xcheck_tb --seed $(FOURSTATE_SEED) > $(RELEASE21_DIR)/xcheck.log 2>&1; \
 	code=$$?; grep -v warning $(RELEASE21_DIR)/xcheck.log | tail -n 3; \
 	test $$code -eq 0 && tail -n 1 $(RELEASE21_DIR)/xcheck.log | grep -qx "XCHECK PASS"
+
+# the layout by the compact rules, in a make of its own with release 2.1's folders, sources and
+# configuration; the utilization is that of the release 2.1 netlist in the compact core
+RELEASE21_LAYOUT_DIR = $(RELEASE21_DIR)/layout
+RELEASE21_VARS = COMPACT_DIR=$(RELEASE21_DIR) COMPACT_DESIGN_JSON=$(RELEASE21_DESIGN_JSON) \
+  COMPACT_SIGNOFF_CONFIG=$(RELEASE21_SIGNOFF_CONFIG) COMPACT_SRC=$(RELEASE21_SRC) \
+  COMPACT_SRC_STAMP=$(RELEASE21_DIR)/stamps/src COMPACT_RUN_PREFIX=release21 COMPACT_UTILIZATION=$(RELEASE21_UTILIZATION)
+RELEASE21_UTILIZATION := 58.06
+RELEASE21_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RELEASE21_VARS)
+RELEASE21_STAGES := synth floorplan place spares cts route routed eco layout views map flow-checks check-floorplan \
+  placed-classes own-checks census readback paths slvt-paths equiv-placed equiv-routed early-signoff signoff-slack \
+  bench-gates
+RELEASE21_TARGETS := $(addprefix release21-,$(RELEASE21_STAGES))
+
+.PHONY: $(RELEASE21_TARGETS)
+$(RELEASE21_TARGETS): release21-%: $(RELEASE21_DIR)/stamps/src
+	$(RELEASE21_MAKE) compact-$*
+
+ifneq ($(COMPACT_DIR),$(RELEASE21_DIR))
+$(RELEASE21_DIR)/eco/offsets_%.tsv: release21-views
+	$(RELEASE21_MAKE) $@
+$(RELEASE21_LAYOUT_DIR)/link_sync.png: | release21-views
+endif
+
+# small copy of the layout picture
+doc/link_sync_release21.png: $(RELEASE21_LAYOUT_DIR)/link_sync.png
+	convert $< -resize 400x -colors 64 PNG8:$@
+
+# port timing of the views against release 2.0's, for the chip
+.PHONY: release21-lib-compare
+release21-lib-compare: compact-views release21-views
+	@mkdir -p $(RELEASE21_DIR)/checks
+	for corner in ss ff; do \
+	  python3 scripts/lib_compare.py $(COMPACT_LAYOUT_DIR)/link_sync_$$corner.lib $(RELEASE21_LAYOUT_DIR)/link_sync_$$corner.lib \
+	    --json $(RELEASE21_DIR)/checks/lib_compare_$$corner.json || exit 1; \
+	done
+
+# offsets of the layouts that make builds: release 1.0 and release 2.1
+OFFSET_REPORTS := $(FLOW_DIR)/offsets_ss.tsv $(FLOW_DIR)/offsets_ff.tsv \
+  $(RELEASE21_DIR)/eco/offsets_ss.tsv $(RELEASE21_DIR)/eco/offsets_ff.tsv
+OFFSET_LAYOUTS := --layout "Release 1.0" $(FLOW_DIR)/offsets_ss.tsv $(FLOW_DIR)/offsets_ff.tsv \
+  --layout "Release 2.1, compact outline" $(RELEASE21_DIR)/eco/offsets_ss.tsv $(RELEASE21_DIR)/eco/offsets_ff.tsv
+doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
+	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@

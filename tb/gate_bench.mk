@@ -51,6 +51,7 @@ metal-bench-old: $(METAL_DIR)/stamps/src
 # top that keeps the core at 909 ps in the simulator
 .PHONY: compact-bench-gates
 compact-bench-gates: GATE_BENCH_RUNS = all
-compact-bench-gates: $(METAL_DIR)/stamps/src
+COMPACT_BENCH_MODELS = $(sort $(wildcard $(COMPACT_SRC)/rtl/macros/*.sv)) $(BENCH_CELLS)
+compact-bench-gates: $(COMPACT_SRC_STAMP)
 	$(GATE_BENCH) --netlist $(COMPACT_LAYOUT_DIR)/$(TOP).v --design $(COMPACT_DESIGN_JSON) \
-	  --models $(METAL_BENCH_MODELS) --work $(GATE_BENCH_DIR)/compact --report $(COMPACT_DIR)/checks/bench_gates.txt
+	  --models $(COMPACT_BENCH_MODELS) --work $(GATE_BENCH_DIR)/compact --report $(COMPACT_DIR)/checks/bench_gates.txt
