@@ -269,13 +269,16 @@ lowers ``cfg_req``, and the block lowers ``cfg_ack`` in a following cycle.
 A request is taken only when ``cfg_req`` has been low in at least one ``clk_cfg``
 cycle since the previous request was taken. The host must hold ``cfg_req`` low
 while it resets the block, because the register that holds this rule has no
-reset. An access to a core register takes
-about 3 core cycles and 4 to 6 ``clk_cfg`` cycles. Accesses to the FIFO and DMA
-registers (``0x060`` to ``0x06F``) are served on ``clk_cfg`` and take 2 cycles.
+reset. An access to a core register, or to an unused address outside ``0x060``
+to ``0x06F``, takes about 3 core cycles and 4 to 6 ``clk_cfg`` cycles. Accesses
+to the FIFO and DMA registers (``0x060`` to ``0x06F``) are served on ``clk_cfg``
+and take 2 cycles. The ``clk_cfg`` cycles count from the edge that first samples
+``cfg_req`` high to the edge that raises ``cfg_ack``.
 
-Addresses count 32-bit words. Unused addresses read zero and ignore writes.
-Every register resets with ``rst_core_n`` except those marked cfg, which reset
-with ``rst_cfg_n`` or ``rst_core_n``.
+Addresses count 32-bit words. Unused addresses read zero and ignore writes, and
+reads of the write-only registers (``REALIGN``, ``BARRIER_CMD``,
+``FORCE_ARRIVE``) return zero. Every register except ``SCHEDULE`` resets with
+``rst_core_n``, and those marked cfg also reset with ``rst_cfg_n``.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +327,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``LANE_ERRORS``
      - RW1C
      - 0
-     - [15:0] read out of window, [31:16] delay write refused. Sticky.
+     - [15:0] read out of window (judged as in ``ERROR_COUNT``), [31:16] delay write refused. Sticky.
    * - ``0x010``
      - ``BARRIER_CMD``
      - WO
@@ -354,7 +357,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``WAIT_FLAGS``
      - RO
      - 0
-     - [15:0] slots and [31:16] clusters that the current step's mask names and whose flag was clear in the latest cycle B. Zero while idle.
+     - [15:0] slots and [31:16] clusters that the current step's mask names and whose flag was clear in the latest cycle B. Zero while idle. It is registered in each cycle B, so it reads zero from a release until the next step's first cycle B.
    * - ``0x016``
      - ``FORCE_ARRIVE``
      - WO
@@ -379,7 +382,7 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``ERROR_COUNT``
      - RO, write clears
      - 0
-     - [15:0] words read with a CRC error, [31:16] reads out of window. Both count only reads of an aligned lane, a CRC error only when the read is in window, and both saturate.
+     - [15:0] words read with a CRC error, [31:16] reads out of window. Both count only reads of an aligned lane, a CRC error only when the read is in window, and both saturate. A read is judged by its lane's alignment in the cycle of its address, while the slot masks by ``LANE_ENABLE`` two cycles later, so up to three reads around the write that disables a lane can count although their slot shows them masked.
    * - ``0x030`` + lane
      - ``TARGET``
      - RW
@@ -409,12 +412,12 @@ with ``rst_cfg_n`` or ``rst_core_n``.
      - ``DMA_CTRL``
      - RW, cfg
      - 0
-     - [1:0] burst (0: 1, 1: 4, 2: 8, 3: 16 words), [27:16] transfer length. Read gives the burst code, [27:16] the words left, [31] active.
+     - [1:0] burst (0: 1, 1: 4, 2: 8, 3: 16 words), [27:16] transfer length. Read gives the burst code, [27:16] the words left, [31] active, high while words are left.
    * - ``0x100`` + step
      - ``SCHEDULE``
      - RW
-     - 
-     - Word of the inactive bank: [15:0] arrive mask (slots), [31:16] done mask (clusters).
+     - not reset
+     - Word of the inactive bank: [15:0] arrive mask (slots), [31:16] done mask (clusters). The banks keep their words through a core reset and are unknown after power-up.
 
 Result word
 -----------
@@ -504,8 +507,10 @@ Where requests meet
      - The read address moves at one core edge, so the slot can repeat or skip words once. The lane stays aligned. The host disables the lane first if that matters.
    * - ``DELAY`` written while a reload of its group is pending
      - Refused, because the result carries the old load number.
-   * - ``SCHEDULE`` written while a swap is armed
-     - Refused, with the schedule-write bit set in ``BARRIER_ERRORS``.
+   * - ``TIME`` written while lanes are aligned
+     - The read made in the first cycle after the write uses the new ``local_time`` with the lanes' old delays, so that slot word can repeat or skip, or be read out of window and count as an error. The reload then ends their alignment.
+   * - ``SCHEDULE`` or ``SCHED_LENGTH`` written while a swap is armed
+     - Refused, with the schedule-write bit (17) set in ``BARRIER_ERRORS``.
    * - ``SWAP_AT`` or ``HALT_AT`` naming a repetition already passed, or written while idle
      - Refused, with bit 18 set. Nothing is armed.
    * - Swap and halt armed for the same repetition
@@ -517,13 +522,21 @@ Where requests meet
    * - ``FORCE_ARRIVE`` bit and arrive word in one cycle
      - Both count, so the credit rises by two.
    * - Clear credits and an arrive word in one cycle
-     - The clear wins, so the credit is zero.
+     - The clear wins, so the credit is zero. The word's parity is still checked, against ``p`` and the credit before the clear.
+   * - Abort in the cycle in which a step's done mask is first met
+     - No ``tx_arrive`` follows.
    * - ``SCHEDULE`` read in the cycle of a swap
      - It reads the bank that is inactive in the cycle the access reaches the barrier. In the release cycle that swaps, that is still the armed bank, which becomes active at the next edge, just as a write in that cycle is refused because the swap is still armed.
    * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
      - The new repetition replaces the armed one, if it is not passed.
    * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
      - Refused.
+   * - ``SWAP_AT`` or ``HALT_AT`` naming the current repetition and acting in the cycle of its last release
+     - Refused, with bit 18 set.
+   * - Clearing write to ``LANE_ERRORS``, ``BARRIER_ERRORS`` or ``CREDIT_OVERFLOW`` in the cycle that sets one of its bits
+     - The bit stays set.
+   * - ``ERROR_COUNT`` written in the cycle of a count
+     - Both fields read zero after the write, and that count is lost.
    * - FIFO push and pop in one cycle
      - Both happen. The pop takes the oldest entry, which is never the one being pushed into an empty FIFO.
    * - FIFO full when a result is ready
@@ -558,7 +571,7 @@ also resets both sides of every crossing into or out of that domain.
    * - ``rst_core_n``
      - Every register returns to its reset value. ``local_time`` is 0, the barrier is idle with zero credits and parity, the FIFO is empty, the DMA transfer stops, and every lane is unaligned. The receive groups and the cfg side of the port are reset with it. After the release both groups are reloaded, so the load numbers become 1.
    * - ``rst_rxa_n`` or ``rst_rxb_n``
-     - That group's receivers and the core side of its crossings are reset. Its lanes become unaligned, their pending measurements are dropped, and a reload of the group follows the release. The load number is kept and increases with the reload. The other group, the barrier and the FIFO run on.
+     - That group's receivers and the core side of its crossings are reset. Its lanes become unaligned, and their pending requests are dropped with their measurements, so ``TRAIN`` reads zero for those lanes. A ``TRAIN`` write that names a lane of the group while it is in reset is dropped. A reload of the group follows the release. The load number is kept and increases with the reload. The other group, the barrier and the FIFO run on.
    * - ``rst_cfg_n``
      - The register port, the FIFO on both sides and the DMA logic are reset. Queued results are lost and requests drop. Core registers, the lanes and the barrier run on.
 
