@@ -105,6 +105,8 @@ Loads and load numbers
 
 The core reloads a group after the core reset ends, after the group's reset
 ends, after a write to ``TIME`` (both groups) and after a write to ``REALIGN``.
+A group whose reset overlaps the core reset is reloaded once, after the later
+release, so its load number is 1, as after a core reset alone.
 The core keeps an 8-bit load number for each group, reset only by
 ``rst_core_n``. For each reload it increments the number, clears the accepted
 delay of every lane in the group, and sends the request with the number to the
@@ -137,9 +139,10 @@ that it receives after the request arrives and computes ``L = r - T``, where
 ``r`` is the ``rx_time`` value used as that word's write address and ``T`` is the
 word's time field. Because ``L`` and the write address come from the same
 ``rx_time``, the offset ``S`` cancels. The lane holds ``L`` (held at 255 when
-larger) with its load number and toggles a flag to the core. A second request
-for a lane that has not yet been measured merges with the first, and so does a
-request that arrives in the cycle in which the lane's result is taken. A lane
+larger) with its load number and toggles a flag to the core. Every request for
+a lane whose result is not yet queued merges with the pending one, whether the
+lane has measured or not, and so does a request that arrives in the cycle in
+which the lane's result is taken. A lane
 measures only after ``rx_time`` has been loaded since the group's reset, and a
 training word written in the cycle before a load is skipped, so a result never
 pairs a latency from before a load with the number after it.
@@ -147,8 +150,9 @@ pairs a latency from before a load with the number after it.
 On the core side an arbiter takes the waiting lane with the lowest number, one
 result every three core cycles, forms the
 result word (``doc/interface.rst``) with ``delay = TARGET - L``, and writes it
-into a 16-entry asynchronous FIFO. Each lane queues one result per request, so
-sixteen lanes fit the FIFO. When the FIFO is full the result waits in its lane.
+into a 16-entry asynchronous FIFO. A lane holds at most one result, so one
+request to all sixteen lanes fits an empty FIFO. When the FIFO is full the
+result waits in its lane.
 The read side on ``clk_cfg`` drives the DMA requests.
 
 Delay range and window check
@@ -287,11 +291,13 @@ writes only the inactive bank.
 A schedule repeats from step 0 until a swap or halt acts. The repetition count is
 16 bits, counts from the start and must not wrap within a run. ``SWAP_AT`` and
 ``HALT_AT`` are accepted while running for any repetition from the current one
-on. The release that ends a halting repetition still pulses ``east_release`` and
-counts every credit down, and no ``tx_arrive`` follows it. Abort disarms both,
-wins over a release in the same cycle, and keeps the credits, ``p`` and the
-repetition count. Credits count arrivals and done pulses while idle as well as
-while running.
+on, except that one naming the current repetition is refused when it acts in
+the cycle of that repetition's last release. The release that ends a halting
+repetition r still pulses ``east_release`` and counts every credit down, and no
+``tx_arrive`` follows it. After it ``BARRIER_STATUS`` reads repetition r + 1 and
+step 0. Abort disarms both, wins over a release in the same cycle, and keeps the
+credits, ``p``, the step index and the repetition count. Credits count arrivals
+and done pulses while idle as well as while running.
 
 The chips of a system are started together like this. All are halted at a common
 repetition (or aborted), the links fall quiet, every chip gets clear credits,
