@@ -945,10 +945,11 @@ after it. The block registers ``cfg_req`` on ``clk_cfg`` without a synchronizer,
 so the host side must run on ``clk_cfg`` or cross into it before the pins.
 
 An access to a core register takes 4 to 6 ``clk_cfg`` cycles and an access to the
-FIFO and DMA registers 2 cycles. A new request is taken only after ``cfg_req`` has
-been low in at least one cycle since the previous one was taken. The host must
-hold ``cfg_req`` low while it resets the block, because the register that holds
-this rule has no reset.
+FIFO and DMA registers 2 cycles, each counted from the edge that first samples
+``cfg_req`` high to the edge that raises ``cfg_ack``. A new request is taken only
+after ``cfg_req`` has been low in at least one cycle since the previous one was
+taken. The host must hold ``cfg_req`` low while it resets the block, because the
+register that holds this rule has no reset.
 
 DMA controller
 ~~~~~~~~~~~~~~
@@ -1049,6 +1050,11 @@ rules:
   and while it is released, because both reach the logic through clocked flops.
   ``rst_core_n`` affects all four clocks, and each other input affects its own
   clock and ``clk_core``.
+- After any stop of a receive word clock the host must realign the group
+  (``REALIGN``, then ``TRAIN`` and ``DELAY``). ``rx_time`` resumes where it
+  stopped, so after a stop of N cycles every word is written N addresses behind
+  and read N cycles sooner after it arrives. A short stop leaves the reads in
+  window, so the lanes stay aligned and nothing is flagged.
 - A glitch on a reset input resets its domain, so each input must come from a
   register or another glitch-free source.
 - The host must hold ``cfg_req`` low while it resets the block (see Register port).
