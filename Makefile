@@ -37,8 +37,8 @@ all: finish views eco-views grade-views offsets spare-views metal-views metal-sy
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module $(TOP) $(RTL_FILES) rtl/macros/*.sv $(BENCH_CELLS)
 
-# the reference model's tests of release 1.4 read the patched model
-test: $(METAL_DIR)/stamps/src
+# the reference model's tests of releases 1.4 and 2.1 read the patched models
+test: $(METAL_DIR)/stamps/src $(RELEASE21_DIR)/stamps/src
 	$(PYTEST) -q tests
 
 layout: finish
