@@ -166,9 +166,12 @@ or 4 and a length of 1, 2, 4, 5, 7, 8 or 17 words once the previous transfer is
 over. The core side pushes up to two words per ``clk_cfg`` cycle at any time,
 including up to two words of the next transfer. The read side sees the write
 pointer through its synchronizer, modelled as a view that lags by any number of
-cycles and never runs ahead. The controller waits any time before it takes a
-request, reads one word per cycle with stalls, and pulses ``dma_clr`` for one
-cycle, either with its last read or later. The checks are:
+cycles and never runs ahead. A ``FIFO_DATA`` read is sampled at one edge and
+counted at the second edge after it, as the register port performs it, and the
+request logic raises nothing in the two cycles between. The controller waits any
+time before it takes a request, starts each read once the previous one is counted,
+with stalls, and pulses ``dma_clr`` for one cycle, sampled with its last read, one
+edge later, or any time after that. The checks are:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +184,7 @@ cycle, either with its last read or later. The checks are:
    * - request rises in a cycle of dma_clr
      - a request is raised from a cycle in which ``dma_clr`` is high
    * - read of an empty FIFO
-     - a read finds no word, or none visible on the read side
+     - a read finds no word, or none visible on the read side, when it is counted
    * - read past the programmed length, transfer ends without dma_lsreq
      - the last word is read for another request than ``dma_lsreq``
    * - dma_lsreq ends the transfer with words still to read
@@ -189,7 +192,10 @@ cycle, either with its last read or later. The checks are:
    * - deadlock
      - a transfer can no longer finish
 
-It leaves out bursts of 8 and 16 and resets. DMA_CTRL is written only between
+It leaves out bursts of 8 and 16, resets, and other accesses to the register
+port. The port takes a new read no earlier than three edges after the previous
+one, and the controller here may start one at the third edge, which only adds
+behaviour. DMA_CTRL is written only between
 transfers, so a write that replaces a transfer in progress is not checked. A
 controller that is in a burst at that moment still reads its words, and the
 specification must say whether they count against the new length.
@@ -201,10 +207,15 @@ The figures come from one ``make model`` run with rumur 2025.02.02 and gcc
 12.4, 4 threads, on the shared 15-core build machine. The whole target, with
 compilation and the 29 broken-rule runs, took 4 min 24 s. The traces of the
 broken rules are left in ``build/murphi/NAME.variantN.log``. The DMA model's
-row comes from a later run of that model alone, after its single-request rule
-was brought in line with ``doc/interface.rst`` (a single request only once no
-more than a burst is left); its eight broken rules still fail with their own
-checks.
+row comes from a later run of that model alone, with the read counted two edges
+after it is sampled (release 2.1). Before that the model counted a read at the
+edge that sampled it, so a request raised from a count that missed a taken read
+could not occur, and the model passed with a rule that lets one rise. With the
+read delayed, that rule fails at a length of 1 and a burst of 1, where the clear
+comes one edge after the read, a second ``dma_lsreq`` rises at the edge that
+counts the read, and the controller reads past the length. A late drop (broken
+rule 3) now first fails in the same way, before the read of an empty FIFO that
+it gave with reads counted at once.
 
 The message model was cut down to meet the limit. A first version, with the
 host sending each command to the chips in any order, the array's done pulse as
@@ -218,7 +229,7 @@ model             states     rules fired  run time   memory
 ================= ========== ============ ========== ============
 barrier_messages  4,590,432  22,495,174   64.3 s     745 MB
 barrier_pipeline  8,798      120,510      0.4 s      2.3 MB
-dma_handshake     17,423     283,412      0.6 s      2.9 MB
+dma_handshake     34,826     529,954      0.9 s      3.0 MB
 ================= ========== ============ ========== ============
 
 All three models pass, and every cover is reached. Each broken rule fails with
@@ -302,7 +313,7 @@ its own check:
      - request rises in a cycle of dma_clr
    * - DMA
      - request drops a cycle late
-     - read of an empty FIFO
+     - read past the programmed length
    * - DMA
      - count misses the last cycle's read
      - read of an empty FIFO
@@ -318,6 +329,9 @@ its own check:
    * - DMA
      - last-single raised with two words left
      - dma_lsreq ends the transfer with words still to read
+   * - DMA
+     - request may rise while a read is sampled and not yet counted
+     - read past the programmed length
 
 Rules the models fixed
 ----------------------
@@ -372,8 +386,9 @@ specification must state.
 19. ABORT wins over a release in the same cycle: no ``east_release``, no
     decrement, p unchanged.
 20. DMA requests are evaluated from the remaining count and the read-side FIFO
-    count before the edge. The read-side count includes every read up to that
-    edge, and its write pointer may lag.
+    count before the edge. The read-side count includes every read counted up
+    to that edge, and its write pointer may lag. No request is raised while a
+    ``FIFO_DATA`` read has been sampled and not yet counted.
 21. After ``dma_clr`` every request is low for at least one cycle before the
     next one rises.
 22. ``dma_clr`` may come with the last read or in a later cycle.
@@ -500,3 +515,9 @@ remote step.
    * - D7
      - Burst size 4, length 17, the FIFO full before the first request.
      - Four ``dma_breq`` and one ``dma_lsreq``, 17 words read.
+   * - D8
+     - Burst size 1, length 2, two results. The controller reads the word of
+       the ``dma_breq`` with ``dma_clr`` sampled at the same edge E, then at
+       E+1, then at E+2.
+     - No request at E+1 or E+2 other than the ``dma_breq`` before its clear,
+       then ``dma_lsreq`` at E+3 for the second word, and no further request.

@@ -7,12 +7,13 @@ const
   FIX: 0;
   BURST_WHILE_BURST_REMAINS: 1; -- transfer ends without dma_lsreq
   RISE_WITH_CLEAR: 2;           -- request rises in a cycle of dma_clr
-  LATE_DROP: 3;                 -- read of an empty FIFO
+  LATE_DROP: 3;                 -- read past the programmed length
   COUNT_MISSES_READS: 4;        -- read of an empty FIFO
   SINGLE_WITHOUT_WORD: 5;       -- read of an empty FIFO
   RISE_WHILE_OUTSTANDING: 6;    -- at most one request high
   LAST_WAITS_FOR_BURST: 7;      -- deadlock
   LAST_TOO_EARLY: 8;            -- dma_lsreq ends the transfer with words still to read
+  RISE_BEFORE_COUNT: 9;         -- read past the programmed length
 
   VARIANT: FIX;
 
@@ -22,7 +23,7 @@ type
   burst_size: 1..4;
   request_kind: enum {BREQ, SREQ, LSREQ};
   controller_state: enum {WAITING, READING, CLEARING};
-  controller_action: enum {STALL, ACCEPT, READ, LAST_READ, PULSE_CLEAR};
+  controller_action: enum {STALL, ACCEPT, READ, READ_BEFORE_CLEAR, LAST_READ, PULSE_CLEAR};
 
 var
   -- read side of the queue
@@ -34,6 +35,8 @@ var
   dma_lsreq: boolean;
   dropping: boolean;
   previous_read: 0..1;
+  -- edges until the FIFO_DATA read sampled last is counted
+  pending: 0..2;
 
   -- controller
   controller: controller_state;
@@ -74,6 +77,7 @@ begin
   dma_lsreq := false;
   dropping := false;
   previous_read := 0;
+  pending := 0;
   cleared_before := false;
   controller := WAITING;
   undefine serving;
@@ -90,7 +94,7 @@ end;
 ruleset b: burst_size; n: length do
   rule "program transfer"
     (b = 1 | b = 4) & allowed_length(n) & n >= early & n > 0 &
-    remaining = 0 & !requesting() & controller = WAITING & to_push = 0
+    remaining = 0 & !requesting() & controller = WAITING & to_push = 0 & pending = 0
   ==>
   begin
     burst := b;
@@ -108,12 +112,14 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
     pushes <= to_push + EARLY - early & stored + pushes <= DEPTH &
     sync >= seen & sync <= stored &
     (action != ACCEPT | (controller = WAITING & requesting())) &
-    (action != READ | (controller = READING & left > 0)) &
-    (action != LAST_READ | (controller = READING & left = 1)) &
+    (action != READ | (controller = READING & left > 0 & pending = 0)) &
+    (action != READ_BEFORE_CLEAR | (controller = READING & left = 1 & pending = 0)) &
+    (action != LAST_READ | (controller = READING & left = 1 & pending = 0)) &
     (action != PULSE_CLEAR | (controller = READING & left = 0))
   ==>
   var
     read: 0..1;
+    counted: 0..1;
     clr: boolean;
     raise_burst: boolean;
     raise_single: boolean;
@@ -122,20 +128,25 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
   begin
     clr := dma_clr();
     read := 0;
-    if (action = READ & controller = READING) | (controller = CLEARING & read_with_clear) then
+    if ((action = READ | action = READ_BEFORE_CLEAR) & controller = READING) |
+       (controller = CLEARING & read_with_clear) then
       read := 1;
     end;
 
-    -- reads through FIFO_DATA
+    -- a FIFO_DATA read sampled at this edge, counted two edges later; every earlier read is counted
     if read = 1 then
-      if seen = 0 | stored = 0 then
-        error "read of an empty FIFO";
-      end;
       if remaining = 0 then
         error "read past the programmed length";
       end;
       if remaining = 1 & serving != LSREQ then
         error "transfer ends without dma_lsreq";
+      end;
+    end;
+    counted := 0;
+    if pending = 1 then
+      counted := 1;
+      if seen = 0 | stored = 0 then
+        error "read of an empty FIFO";
       end;
     end;
 
@@ -150,6 +161,7 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
     if remaining > 0 &
        (!requesting() | VARIANT = RISE_WHILE_OUTSTANDING | (VARIANT = RISE_WITH_CLEAR & clr)) &
        (!clr | VARIANT = RISE_WITH_CLEAR) &
+       (pending = 0 | VARIANT = RISE_BEFORE_COUNT) &
        (!dropping | VARIANT != LATE_DROP) then
       if (remaining > burst | (VARIANT = BURST_WHILE_BURST_REMAINS & remaining >= burst)) &
          view >= burst then
@@ -194,22 +206,28 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
     cover "burst of four served" clr & serving = BREQ & burst = 4;
     cover "single request served" clr & serving = SREQ;
     cover "last word read in the dma_clr cycle" clr & serving = LSREQ & read_with_clear;
-    cover "push and read in one cycle" pushes > 0 & read = 1;
-    cover "FIFO full" stored + pushes - read = DEPTH;
+    cover "push and read in one cycle" pushes > 0 & counted = 1;
+    cover "FIFO full" stored + pushes - counted = DEPTH;
+    cover "dma_clr one edge after the last read" clr & serving = LSREQ & pending = 2;
     cover "words of the next transfer during this one" early > 0 & remaining > 0;
 
     -- transfer end
     if clr & serving = LSREQ then
-      if remaining - read != 0 | words_read + read != programmed then
+      if words_read + read != programmed then
         error "dma_lsreq ends the transfer with words still to read";
       end;
     end;
 
     -- queue pointers
-    remaining := remaining - read;
+    remaining := remaining - counted;
     words_read := words_read + read;
-    stored := stored + pushes - read;
-    seen := sync - read;
+    stored := stored + pushes - counted;
+    seen := sync - counted;
+    if read = 1 then
+      pending := 2;
+    elsif pending > 0 then
+      pending := pending - 1;
+    end;
     -- words beyond this transfer belong to the next one
     if pushes > to_push then
       early := early + pushes - to_push;
@@ -218,7 +236,7 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
       to_push := to_push - pushes;
     end;
     if VARIANT = COUNT_MISSES_READS then
-      previous_read := read;
+      previous_read := counted;
     end;
 
     -- controller
@@ -241,6 +259,9 @@ ruleset action: controller_action; pushes: 0..2; sync: word_count do
       case READING:
         if action = READ then
           left := left - 1;
+        elsif action = READ_BEFORE_CLEAR then
+          left := 0;
+          controller := CLEARING;
         elsif action = LAST_READ then
           left := 0;
           controller := CLEARING;
