@@ -63,6 +63,12 @@ reason = "a measured result is held in its lane until the core has seen its togg
 
 [[crossing]]
 scheme = "qualified"
+from = ["group_*.lanes[*].receiver.result_latency", "group_*.lanes[*].receiver.result_number"]
+to = ["group_*.lanes[*].held_latency", "group_*.measurement_held"]
+reason = "the lane's held result for delay writes is loaded in the cycle in which the queue takes the result, while the receiver holds it behind its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
 from = ["group_*.reload_number"]
 to = ["group_*.time_base.load_number"]
 reason = "the load number is held until its reload toggle has crossed to the receive group"
