@@ -1000,7 +1000,9 @@ request rules and an example are in ``doc/interface.rst`` (DMA requests).
 request drops in the cycle after ``dma_clr`` is sampled high, and no new request
 is raised while it is high. The clear must therefore be high at one rising edge
 of ``clk_cfg`` at least for each request, and a longer clear only delays the next
-request. If the controller runs on another clock, the chip must cross the requests
+request. It may be sampled at any edge from the one that takes the request's last
+read of ``FIFO_DATA`` (``doc/interface.rst``, DMA requests), and never before that
+edge. If the controller runs on another clock, the chip must cross the requests
 into it and the clear into ``clk_cfg``. A reset of ``rst_cfg_n`` or ``rst_core_n``
 drops any request and stops the transfer. The host must then stop the controller's
 channel and start the transfer again on both sides.

@@ -439,10 +439,16 @@ Result word
    * - 31:24
      - load number of the lane's group when it was measured
 
-A write to ``DELAY`` is accepted when bits 31:24 equal the group's current load
-number, bit 20 is zero and bits 7:0 lie from 12 to 116. Otherwise it changes
-nothing and sets the lane's refused bit in ``LANE_ERRORS``. The host normally
-writes the result word back unchanged.
+Each lane holds its latest result that entered the FIFO, as long as that result
+carries the group's current load number and no reload or reset of the group has
+come since it entered. A result that was still waiting in its lane behind a full
+FIFO when the group reloaded is never held. A write to ``DELAY`` is accepted when
+the lane holds a result, bits 15:8 equal that result's latency, bits 31:24 equal
+the group's current load number, bit 20 is zero and bits 7:0 lie from 12 to 116.
+Otherwise it changes nothing and sets the lane's refused bit in ``LANE_ERRORS``.
+A result from before a reload is therefore refused however many reloads have
+passed, and after a reload the lane must be measured again. The host normally
+writes the result word back unchanged, and it may change bits 7:0.
 
 FIFO full seen
 --------------
@@ -462,11 +468,13 @@ DMA requests
 
 Writing ``DMA_CTRL`` with a length ``N`` of 1 or more starts a transfer of ``N``
 words with burst size ``B``. It drops any request that is high and replaces a
-transfer in progress. A length of 0 stops the transfer. Words are counted as they
-are read from ``FIFO_DATA``.
+transfer in progress. A length of 0 stops the transfer. A read of ``FIFO_DATA`` is
+taken at the ``clk_cfg`` edge E that samples its ``cfg_req`` high with the port
+idle, and it is performed and counted at E+2, the edge at which ``cfg_ack`` rises.
 
 At most one request is high. A request is raised only when none is high, when
-``dma_clr`` is low, and when the FIFO holds enough words:
+``dma_clr`` is low, when no read of ``FIFO_DATA`` is taken and not yet counted (at
+E+1 and E+2), and when the FIFO holds enough words:
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +494,8 @@ At most one request is high. A request is raised only when none is high, when
 
 A request stays high until ``dma_clr`` is sampled high and is low in the next
 cycle. Only reads of ``FIFO_DATA`` that take an entry count against the words
-left. Every transfer therefore ends on exactly one ``dma_lsreq``. For example,
+left. Every transfer therefore ends on exactly one ``dma_lsreq``, provided that
+each clear is sampled no earlier than the edge that takes the request's last read. For example,
 16 results at burst 4 give three burst requests, three single requests and one
 last-single request.
 
@@ -534,10 +543,14 @@ Where requests meet
      - Bits 4:0 read 16 and bit 9 reads its value from before that cycle. The bit is set at the next edge.
    * - ``dma_clr`` in the cycle a new result enters the FIFO
      - The request drops. The new entry counts from the next decision.
+   * - ``dma_clr`` sampled at the edge E that takes the request's last read of ``FIFO_DATA``, or at E+1 or E+2
+     - The request drops at the edge that samples the clear. No request is raised at E+1 or E+2, and the next one is decided at E+3 or later from the count that includes the read.
+   * - Result waiting in its lane behind a full FIFO while its group reloads
+     - The result enters the FIFO once there is room, with its load number, and a ``DELAY`` write of it is refused whatever that number is.
    * - Two training requests for one lane before its result is queued
      - They merge into one measurement.
    * - Register access in flight when either ``rst_core_n`` or ``rst_cfg_n`` asserts
-     - An access that completes in the first two ``clk_cfg`` edges after the assertion can still be acknowledged, because the reset reaches the port logic through two timed flops. Any later one is never acknowledged, and the host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
+     - An access that completes in the first two ``clk_cfg`` edges after the assertion can still be acknowledged, because the reset reaches the port logic through two timed flops. A read acknowledged then returns what it returns without the reset, and a read of ``FIFO_DATA`` the oldest result word, because the FIFO entries have no reset. Any later one is never acknowledged, and the host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
    * - Request raised in the first ``clk_cfg`` cycle after a reset ends
      - Performed once the block has left reset. ``cfg_ack`` stays low until then.
 

@@ -122,11 +122,15 @@ load number, and its group is settled. A reload or a group reset clears the
 accepted flag of each lane but keeps the delay value, which only a core reset
 clears. A delay write is refused while the group is in reset and in the cycle of
 a reload request. Slots fed by a lane that is not aligned
-carry no valid, arrive or parity bit. No word written before a load can leave the
-block as valid, because every result carries the load number of its measurement
-and a delay write is accepted only under the current one. The number is kept
-through receive resets and wraps after 256 reloads, far more than the results the
-FIFO and the host hold at once.
+carry no valid, arrive or parity bit. The number is kept through receive resets
+and wraps after 256 reloads, so it cannot tell on its own a result of the current
+load from one that has waited through 256 reloads, in the host or behind a full
+FIFO. Each lane therefore holds the latency of its latest result that entered the
+FIFO, with a flag that the result carries the current load number. Every reload
+and group reset clears the flag, and a result that was still waiting in its lane
+at a reload never sets it. A delay write is accepted only while the flag is set
+and the write carries the held latency and the current number. No word written
+before a load can leave the block as valid, however many reloads have passed.
 
 Latency measurement
 -------------------
@@ -2254,3 +2258,80 @@ as before. Liberty for both modes at SS, TT and FF, the netlists, SPEF, SDC of
 each mode, the GDS and the spare map are made again. ``doc/integration.rst``
 gives what changes against release 1.4: footprint, pin positions, power pins,
 port timing and power.
+
+Release 2.1: three repairs
+--------------------------
+
+Release 2.1 is release 2.0 with three repairs of the latency queue, the register
+port and the lane groups, made as ``eco/release21/rtl.patch`` on the release 2.0
+sources. The ports and register map are unchanged. The sign-off configuration is
+``signoff/link_sync_release21.toml``, which freezes release 2.0's ports, pins and
+outline.
+
+DMA requests and the FIFO_DATA read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port takes a ``FIFO_DATA`` read in the cycle after the edge that
+samples ``cfg_req`` and performs it at the next edge, so the words left and the
+read-side entries include it only from the second edge. In the cycle in which the
+port takes such a read it drives ``data_read_taken``, decoded from ``take``,
+``cfg_write`` and ``cfg_addr``. The queue raises no request while
+``data_read_taken`` or its own read strobe is high. Both are ``clk_cfg`` logic,
+and ``cfg_addr`` already feeds ``take_local`` in the same cycle, so the path adds
+a few gates to the 6 ns that the port's input delay leaves. No flop is added.
+
+FIFO entries
+~~~~~~~~~~~~
+
+The 16 entries of 29 bits have no reset, and their clock gates are enabled only
+by a write, without the reset term. A read on ``clk_cfg`` can still be performed
+at the two edges before the cfg side's own reset acts, while the ``clk_core``
+side of the FIFO is already in reset, so the entry that it reads must keep its
+word. An entry is read only below the synchronized write pointer, so its value
+after power-up is never seen, and the read data stays zero while the FIFO is
+empty. The other ``clk_core`` values read on the ``clk_cfg`` side are safe in the
+same window. The write pointer and the acknowledge level of the port cross
+through two-flop synchronizers, so their reset values reach the ``clk_cfg`` logic
+no earlier than its own reset, and the register file's read data has no reset.
+No flop is added.
+
+Held result of each lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane of a group has three registers on ``clk_core``, loaded in the cycle in
+which the queue takes the lane's result (``result_take``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Next value
+     - Reset
+   * - ``held_latency``
+     - 8
+     - the result's latency, at each take
+     - none, read only while ``measurement_held`` is set
+   * - ``measurement_held``
+     - 1
+     - set at a take when the result's number equals the load number and ``reload_waited`` is clear, else cleared, and cleared at every reload (``ask``)
+     - group reset
+   * - ``reload_waited``
+     - 1
+     - set at a reload while the lane's result is ready and not yet taken, cleared at a take
+     - group reset
+
+A delay write is accepted when, besides the earlier checks, the named lane's
+``measurement_held`` is set and its ``held_latency`` equals bits 15:8 of the
+write. A reload in the cycle of a take clears the flag, and a take in the cycle
+of a reload clears ``reload_waited``, since that result leaves the lane. The 16
+lanes add 160 flops.
+
+The latency and load number come from the receiver's result registers on the
+receive clock, which hold them from the measurement until the next request, and
+that request waits until the result is taken. The core loads them only when
+``result_take`` is high, which follows from the synchronized result toggle, as the
+queue's result word does, so the crossing is qualified and has its own entry in
+``signoff/link_sync_release21.toml``. The compare on a delay write reads only
+``clk_core`` registers.
+
