@@ -575,7 +575,9 @@ drives each collision and bound of this page and checks its outcome. Every
 collision is driven. The testbench of release 1.1, which ``make eco-src``
 patches from the released one, adds run ``status`` and the slot status checks.
 The testbench of release 1.4 (``make metal-src``) adds the checks of ``FIFO_STATUS``
-bit 9 to runs ``dma``, ``resets`` and ``registers``. Whether the set or a clearing
+bit 9 to runs ``dma``, ``resets`` and ``registers``. The testbench of release 2.1
+(``make release21-src``) adds the last three cases of the table to runs ``dma``,
+``resets`` and ``errors``. Whether the set or a clearing
 write wins in one cycle cannot be seen at the ports, since the FIFO still holds 16
 entries at the next edge either way. The bench drives that collision and checks its
 outcome, and the reference model's tests check the rule cycle by cycle.
@@ -661,3 +663,9 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``resets``
    * - Each reset alone, in mid-traffic
      - ``resets``, ``realign``
+   * - ``dma_clr`` at the edge that takes the last read of a request, one edge later, and two or three edges later, at burst 1 and 4
+     - ``dma``
+   * - ``FIFO_DATA`` read caught by ``rst_cfg_n`` or ``rst_core_n`` alone, the reset asserted at each eighth of a ``clk_cfg`` cycle from the edge that takes the read to seven eighths after the next edge, and a ``FIFO_DATA`` read in the first ``clk_cfg`` cycle after each reset
+     - ``resets``
+   * - A result held in the FIFO through one reload and through 256 reloads, then written to ``DELAY``, and a fresh result after them
+     - ``errors``
