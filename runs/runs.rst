@@ -998,3 +998,13 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-2.0.rst``
+   * - ``tb_bench`` (sign-off ``--only lock,design,bench`` of release 2.1)
+     - ``79e743d``, the release 2.0 sources under the release 2.1 bench
+     - bench, 15 of 18 items, the three failing runs listed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1-tests.rst``
