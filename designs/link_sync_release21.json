@@ -99,7 +99,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/compact.tcl",
+    "config": "flow/release21.tcl",
     "sdc": [
       "constraints/grade_1100/func.sdc"
     ]

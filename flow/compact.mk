@@ -6,19 +6,22 @@ COMPACT_FLOW_DIR = $(COMPACT_DIR)/flow
 COMPACT_LAYOUT_DIR = $(COMPACT_DIR)/layout
 COMPACT_DESIGN_JSON := designs/link_sync_compact.json
 COMPACT_SETTINGS_FILE := flow/compact.tcl
+# the settings file with every file that it sources
+COMPACT_SETTINGS_FILES ?= $(COMPACT_SETTINGS_FILE)
 COMPACT_SIGNOFF_CONFIG := signoff/link_sync_compact.toml
 COMPACT_SIGNOFF_NAME = $(basename $(notdir $(COMPACT_SIGNOFF_CONFIG)))
 # sources and partial sign-off folders of the release that these rules lay out
 COMPACT_SRC ?= $(METAL_SRC)
 COMPACT_SRC_STAMP ?= $(METAL_DIR)/stamps/src
 COMPACT_RUN_PREFIX ?= compact
+COMPACT_OUTLINE ?= compact
 # the layout's thread count, pinned so that the layout repeats
 COMPACT_THREADS := 8
 
 COMPACT_VARS = GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_FLOW_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) \
   DESIGN_JSON=$(COMPACT_DESIGN_JSON) SDC_FILES="$(GRADE_SDC_FILES)" THREADS=$(COMPACT_THREADS) \
-  FLOW_COMMON="tools/tools.mk flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILE)" \
-  BACKEND_COMMON="flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILE) $(GRADE_SDC_FILES)" \
+  FLOW_COMMON="tools/tools.mk flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILES)" \
+  BACKEND_COMMON="flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILES) $(GRADE_SDC_FILES)" \
   KIT_LEF="$(GRADE_KIT_LEF)" KIT_GDS="$(GRADE_KIT_GDS)" EQUIV_FLAVORS="LVT RVT SLVT" \
   VIEW_HOOK=$(GRADE_VIEW_HOOK)
 COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
@@ -67,7 +70,7 @@ compact-spares: $(COMPACT_SRC_STAMP)
 # the routed database extracted, the last violations repaired by the eco stage on a copy of it,
 # and the final database, def, netlist and parasitics from the eco's result
 COMPACT_ECO_DIR = $(COMPACT_DIR)/eco
-COMPACT_COMMON = flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILE) \
+COMPACT_COMMON = flow/settings.tcl flow/corners.tcl flow/timing.tcl $(GRADE_SETTINGS_FILE) $(COMPACT_SETTINGS_FILES) \
   $(GRADE_SDC_FILES)
 COMPACT_ROUTED_DIR = $(COMPACT_DIR)/routed
 COMPACT_VIEW_FILES = $(subst $(SPARE_LAYOUT_DIR)/,$(COMPACT_LAYOUT_DIR)/,$(SPARE_VIEW_FILES))
@@ -111,7 +114,7 @@ $(COMPACT_MAP): $(COMPACT_LAYOUT_DIR)/final.def scripts/spare_census.py flow/spa
 	  > $(COMPACT_DIR)/checks/spare_census.txt 2>&1 || (tail -20 $(COMPACT_DIR)/checks/spare_census.txt; false)
 
 $(COMPACT_ECO_DIR)/offsets_%.tsv: $(COMPACT_LAYOUT_DIR)/final.def scripts/offset_table.tcl flow/early_groups.tcl flow/corners.tcl \
-  $(COMPACT_SETTINGS_FILE)
+  $(COMPACT_SETTINGS_FILES)
 	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) FLOW_DIR=$(COMPACT_ECO_DIR) LAYOUT_DIR=$(COMPACT_LAYOUT_DIR) TIMING_CORNER=$* \
 	  OFFSET_REPORT=$@ $(LAYOUT_RUN) scripts/offset_table.tcl > $(COMPACT_ECO_DIR)/offsets_$*.log 2>&1 \
 	  || (tail -20 $(COMPACT_ECO_DIR)/offsets_$*.log; false)
@@ -155,7 +158,7 @@ compact-slvt-paths: compact-views
 .PHONY: compact-check-floorplan compact-equiv-placed compact-equiv-routed compact-early-signoff
 compact-check-floorplan: compact-place
 	GRADE_SETTINGS=$(COMPACT_SETTINGS_FILE) python3 scripts/check_floorplan.py $(COMPACT_FLOW_DIR)/placed.json \
-	  flow/settings.tcl compact
+	  flow/settings.tcl $(COMPACT_OUTLINE)
 
 compact-equiv-placed: compact-place
 	$(COMPACT_MAKE) equiv-placed EQUIV_DIR=$(COMPACT_DIR)/equiv

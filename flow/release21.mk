@@ -56,10 +56,12 @@ release21-xcheck: $(RELEASE21_DIR)/stamps/src
 # the layout by the compact rules, in a make of its own with release 2.1's folders, sources and
 # configuration; the utilization is that of the release 2.1 netlist in the compact core
 RELEASE21_LAYOUT_DIR = $(RELEASE21_DIR)/layout
-RELEASE21_VARS = COMPACT_DIR=$(RELEASE21_DIR) COMPACT_DESIGN_JSON=$(RELEASE21_DESIGN_JSON) \
+RELEASE21_VARS = COMPACT_SETTINGS_FILE=flow/release21.tcl COMPACT_SETTINGS_FILES="flow/compact.tcl flow/release21.tcl" \
+  COMPACT_DIR=$(RELEASE21_DIR) COMPACT_DESIGN_JSON=$(RELEASE21_DESIGN_JSON) \
   COMPACT_SIGNOFF_CONFIG=$(RELEASE21_SIGNOFF_CONFIG) COMPACT_SRC=$(RELEASE21_SRC) \
-  COMPACT_SRC_STAMP=$(RELEASE21_DIR)/stamps/src COMPACT_RUN_PREFIX=release21 COMPACT_UTILIZATION=$(RELEASE21_UTILIZATION)
-RELEASE21_UTILIZATION := 58.06
+  COMPACT_SRC_STAMP=$(RELEASE21_DIR)/stamps/src COMPACT_RUN_PREFIX=release21 COMPACT_OUTLINE=release21 \
+  COMPACT_UTILIZATION=$(RELEASE21_UTILIZATION)
+RELEASE21_UTILIZATION := 58.81
 RELEASE21_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RELEASE21_VARS)
 RELEASE21_STAGES := synth floorplan place spares cts route routed eco layout views map flow-checks check-floorplan \
   placed-classes own-checks census readback paths slvt-paths equiv-placed equiv-routed early-signoff signoff-slack \

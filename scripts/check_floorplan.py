@@ -2,7 +2,8 @@
 """Holds the placed design and the flow settings to the floorplan and scan targets.
 
 Usage: check_floorplan.py PLACED_JSON SETTINGS_TCL [OUTLINE]
-OUTLINE is release (the outline frozen with the RTL, the default) or compact (release 2.0).
+OUTLINE is release (the outline frozen with the RTL, the default), compact (release 2.0) or
+release21 (release 2.1, the compact outline with the release 2.1 netlist).
 Exits 1 on any miss, 2 when an input can't be read.
 """
 import json
@@ -14,6 +15,7 @@ import sys
 OUTLINES = {
     "release": ((0.0, 0.0, 136.08, 190.62), (2.16, 2.16, 133.92, 188.46), 0.46, 10.0),
     "compact": ((0.0, 0.0, 121.716, 170.37), (2.16, 2.16, 119.556, 167.94), 0.58, 7.5),
+    "release21": ((0.0, 0.0, 121.716, 170.37), (2.16, 2.16, 119.556, 167.94), 0.588, 7.5),
 }
 DIE_AREA, CORE_AREA, STARTING_UTILIZATION, LANE_ROW_GAP_UM = OUTLINES["release"]
 OUTLINE_TOLERANCE_UM = 0.001
@@ -93,7 +95,7 @@ def check(report, settings):
            f"outline: height over width {aspect:.3f}, target {OUTLINE_ASPECT}")
     utilization = report["starting_utilization"]
     expect(abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"outline: starting utilization {100 * utilization:.2f}%, target {100 * STARTING_UTILIZATION:.0f}%")
+           f"outline: starting utilization {100 * utilization:.2f}%, target {100 * STARTING_UTILIZATION:g}%")
 
     # macros
     macros = report["macros"]
@@ -176,7 +178,7 @@ def main():
     x0, y0, x1, y1 = report["die"]
     print(f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {(y1 - y0) / (x1 - x0):.3f} "
           f"(target {OUTLINE_ASPECT}), starting utilization {100 * report['starting_utilization']:.2f}% "
-          f"(target {100 * STARTING_UTILIZATION:.0f}%)")
+          f"(target {100 * STARTING_UTILIZATION:g}%)")
     for miss in misses:
         print(f"MISS {miss}")
     print(f"check_floorplan: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")

@@ -151,7 +151,7 @@ def placed_check(report, outline=None):
     environment.setdefault("FLOW_HOME", str(KIT.parents[1]))
     arguments = [str(report), str(ROOT / "flow" / "settings.tcl")]
     if outline:
-        environment["GRADE_SETTINGS"] = "flow/compact.tcl"
+        environment["GRADE_SETTINGS"] = "flow/release21.tcl" if outline == "release21" else "flow/compact.tcl"
         arguments.append(outline)
     result = subprocess.run([sys.executable, str(SCRIPTS / "check_floorplan.py"), *arguments], cwd=ROOT, env=environment,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=300)
@@ -188,6 +188,23 @@ def test_placed_compact_outline(tmp_path):
     assert "outline: core 2.16 2.16 119.556 168.21, frozen at 2.16 2.16 119.556 167.94" in output
     assert "outline: die" not in output
     assert "starting utilization" not in output.split("MISS", 1)[1]
+
+
+def test_placed_release21_utilization(tmp_path):
+    report = json.loads((CASES / "check_floorplan" / "bad_placed.json").read_text())
+    report["die"] = [0.0, 0.0, 121.716, 170.37]
+    report["core"] = [2.16, 2.16, 119.556, 167.94]
+    report["starting_utilization"] = 0.5816
+    placed = tmp_path / "release21.json"
+    placed.write_text(json.dumps(report))
+    code, output = placed_check(placed, "release21")
+    assert code == 1, output
+    assert "starting utilization 58.16%, target 58.8%" in output
+    report["starting_utilization"] = 0.5881
+    placed.write_text(json.dumps(report))
+    code, output = placed_check(placed, "release21")
+    assert "starting utilization" not in output.split("MISS", 1)[1]
+    assert "outline:" not in output.split("MISS", 1)[1]
 
 
 def test_placed_unknown_outline():
