@@ -18,13 +18,13 @@ inputs changes. The make targets are these.
    * - Command
      - Result
    * - ``make ci``
-     - The test command. Function checks with coverage and mutants of release 1.0, of the patched release 1.1 sources and of the release 1.4 sources at 909 ps, the grade's bench at 909 ps, the flows of release 1.0 and of release 2.0 through placement with their checks, the proofs of both placed netlists, early sign-off of both, the floorplan targets of both outlines, a read of every sign-off configuration and the unit tests. It ends with a line ``N passed, N failed``.
+     - The test command. Function checks with coverage and mutants of release 1.0 and of the release 2.1 sources at 909 ps, the flows of both releases through placement with their checks, the proofs of both placed netlists, early sign-off of both, the floorplan targets of both, a read of every sign-off configuration and the unit tests. It ends with a line ``N passed, N failed``.
    * - ``make test``
-     - The unit tests (``python3 -m pytest -q tests``), after the release 1.4 sources are patched, whose reference model they test.
+     - The unit tests (``python3 -m pytest -q tests``), after the sources of releases 1.1, 1.4 and 2.1 are patched, whose reference models they test.
    * - ``make``
-     - The release 1.0 layout from the committed files and every hand-off view under ``build/layout``, then the release 1.1 ECO on it and its views under ``build/eco/layout``: DEF, GDS, abstract LEF, Liberty for ``func`` at SS, TT and FF and for ``shift`` at SS and FF, the logical and physical netlists, SPEF (one extraction written for SS, TT and FF, since the kit has one set of rules), ``link_sync_func.sdc`` and ``link_sync_shift.sdc``, the pictures, the same files of the 1.1 GHz grade under ``build/grade_1100/layout``, ``doc/offsets.rst`` for the three layouts, the spare base of release 1.3 under ``build/grade_1100_spare/layout`` with the same files, ``shift`` at TT as well, and the spare map ``link_sync_spares.tsv``, the metal-only fix of release 1.4 under ``build/grade_1100_metal/layout`` with the same files and the spare map with the spares in use marked, beside the resynthesized release 1.4 sources, and release 2.0 in the compact outline under ``build/compact/layout`` with the same files as the spare base and its spare map.
+     - The release 1.0 layout from the committed files and every hand-off view under ``build/layout``: DEF, GDS, abstract LEF, Liberty for ``func`` at SS, TT and FF and for ``shift`` at SS and FF, the logical and physical netlists, SPEF (one extraction written for SS, TT and FF, since the kit has one set of rules), ``link_sync_func.sdc``, ``link_sync_shift.sdc`` and the pictures. Then release 2.0 in the compact outline under ``build/compact/layout``, which release 2.1's frozen ports, pins and outline are compared with, and release 2.1 under ``build/release21/layout`` with the same files, ``shift`` at TT as well and the spare map ``link_sync_spares.tsv``, and ``doc/offsets.rst`` for releases 1.0 and 2.1.
    * - ``make signoff``
-     - The six layouts, then the whole sign-off runs of ``signoff/link_sync.toml``, ``signoff/link_sync_eco.toml``, ``signoff/link_sync_1100.toml``, ``signoff/link_sync_1100_spare.toml``, ``signoff/link_sync_1100_metal.toml`` and ``signoff/link_sync_compact.toml``, and after each the project's own checks, the X check and the read-back of the views of that layout; for the grade, the spare base and the fix also the SLVT paths, the abstract against the release before and the path classes, for the spare base the spare census and its faulty copies, and for the fix the census with its spares in use, the X check's faulty copy, the wiring and GDS comparisons with release 1.3 and the comparison fed release 1.2, the changed paths, and the gate-level bench on the fix and on release 1.3, where it must fail; for release 2.0 its own checks with the compact outline's figures, the SLVT paths, the X check of the release 1.4 sources, the read-back, the path classes, the spare census, every bench run at gate level and every bench run in the simulator through the compact bench top. The layouts run on ``THREADS`` threads (4, pinned so that they repeat exactly) and release 2.0 on 8, pinned in its settings; ``SIGNOFF_JOBS`` (default ``THREADS``) sets the sign-off runs' jobs only.
+     - The layouts, then the whole sign-off runs of ``signoff/link_sync.toml`` and ``signoff/link_sync_release21.toml``, and after each the project's own checks of that layout: for release 1.0 the own checks, the X check and the read-back of the views; for release 2.1 its own checks with the compact outline's figures, the floorplan check, the SLVT paths, the X check of its sources, the read-back, the path classes, the spare census, every bench run at gate level and every bench run in the simulator through the compact bench top. The layouts run on ``THREADS`` threads (4, pinned so that they repeat exactly) and releases 2.0 and 2.1 on 8, pinned in their settings; ``SIGNOFF_JOBS`` (default ``THREADS``) sets the sign-off runs' jobs only.
    * - ``make eco-src``, ``make eco-synth``, ``make eco-layout``, ``make eco-views``
      - The release sources copied to ``build/eco/src`` with the patches of ``eco/`` applied, their synthesis, the ECO stage on the routed release database, and the hand-off views of its result.
    * - ``make own-checks``, ``make readback``, ``make readback-negative``, ``make eco-own-checks``, ``make eco-readback``
@@ -54,6 +54,18 @@ inputs changes. The make targets are these.
      - Release 2.0 by stage: synthesis of the release 1.4 sources, the floorplan and placement in the compact outline, the spare groups on the placed database, the clock trees, routing, the extracted routed database, the eco stage on a copy of it, the final layout and its hand-off views, and a partial sign-off of its timing.
    * - ``make compact-own-checks``, ``make compact-check-floorplan``, ``make compact-flow-checks``, ``make compact-census``, ``make compact-readback``, ``make compact-slvt-paths``, ``make compact-paths``, ``make compact-placed-classes``, ``make compact-equiv-placed``, ``make compact-equiv-routed``, ``make compact-early-signoff``, ``make compact-bench-gates``, ``make bench-compact``
      - Release 2.0's own checks, floorplan check, flow checks, spare census, read-back, SLVT paths, path classes, placed timing by class, proofs of its placed and routed netlists, early sign-off of its placement, every bench run on its routed netlist, and every bench run on the release 1.4 RTL through the compact bench top.
+   * - ``make release21-src``, ``make release21-synth``, ``make release21-place``, ``make release21-spares``, ``make release21-cts``, ``make release21-route``, ``make release21-routed``, ``make release21-eco``, ``make release21-layout``, ``make release21-views``, ``make release21-signoff-slack``
+     - Release 2.1 by stage, by the compact rules with its own sources, folders, settings (``flow/release21.tcl``) and configuration: the release 2.0 sources with the patches of ``eco/release21/`` under ``build/release21/src``, then the same stages as release 2.0.
+   * - ``make release21-own-checks``, ``make release21-check-floorplan``, ``make release21-flow-checks``, ``make release21-census``, ``make release21-readback``, ``make release21-slvt-paths``, ``make release21-paths``, ``make release21-placed-classes``, ``make release21-equiv-placed``, ``make release21-equiv-routed``, ``make release21-early-signoff``, ``make release21-bench-gates``, ``make bench-release21``, ``make release21-xcheck``, ``make release21-lib-compare``
+     - The same checks of release 2.1, its X check, and the port timing of its views against release 2.0's.
+
+Releases 1.1 to 1.4 were made as ECOs and metal changes of earlier layouts, and
+release 2.1 does not need their stages. Their scripts, settings, configurations and
+make targets stay in the tree (the ``eco-``, ``grade-``, ``spare-`` and ``metal-``
+targets, ``make eco`` and ``make eco-trial``), outside ``make``, ``make signoff``
+and CI. They run at commit ``f3b579e``, release 2.0, whose ``make signoff`` builds
+and signs off every release from 1.0 to 2.0. Their patches of the RTL, testbench
+and models stay in use, since the release 2.1 sources are built from them.
 
 The RTL is in ``rtl/``, one module per file, with the register file's simulation
 model in ``rtl/macros/``. The testbench, the grade's wrapper that gives ``clk_cfg``
