@@ -79,6 +79,8 @@ RULES = [
     ("control, time base and resets", "**", "time_base.*/*"),
     ("control, time base and resets", "**", "group_*.*/*"),
     ("control, time base and resets", "**", "group_*.*_sync.*/*"),
+    # the latency held for each lane's delay write, from release 2.1
+    ("control, time base and resets", "**", "group_*.lanes[*].held_latency*/*"),
     ("control, time base and resets", "**", "reset_*.*/*"),
 ]
 

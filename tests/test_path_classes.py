@@ -191,6 +191,17 @@ def test_broken_folder(case, message):
     assert message in output
 
 
+def test_held_latency_class():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import path_classes
+    table = {"clocks": {}, "bounds": {"clocks": set(), "ports": set()}}
+    row = {"start": "queue.result_taken[8]$_DFF_P_/QN", "end": "group_b.lanes[0].held_latency[7]$_DFFE_PP_/D"}
+    assert path_classes.classify(row, table, "case") == "control, time base and resets"
+    row["end"] = "group_b.lanes[0].kept_latency[7]$_DFFE_PP_/D"
+    with pytest.raises(path_classes.InputError, match="no class"):
+        path_classes.classify(row, table, "case")
+
+
 if __name__ == "__main__":
     write_cases()
     print(f"wrote {CASES.relative_to(ROOT)}")
