@@ -119,7 +119,113 @@
    endtask
  
    // FIFO pushes placed on a chosen clk_cfg edge
-@@ -3143,6 +3255,19 @@
+@@ -2961,9 +3073,10 @@
+     reg_expect(REG_LANE_STATUS, 32'h0000_FF00, 32'h0000_FFFF, "after realigning group A");
+     bring_up(16'h00FF);
+ 
+-    // settle time after a reload, with the delay written at once
+-    check_settle(0, 5);
+-    check_settle(1, 12);
++    // settle time after a reload, with the lane measured again and its result written at once
++    check_settle(0, 5, 1'b1);
++    check_settle(1, 12, 1'b1);
++    check_settle(0, 5, 1'b0);
+ 
+     // a time write reloads both groups
+     write_time(24'hFF_FF00);
+@@ -2985,29 +3098,82 @@
+     reg_write(REG_BARRIER_CMD, CMD_ABORT);
+   endtask
+ 
+-  task automatic check_settle(int group, int lane);
++  task automatic check_settle(int group, int lane, bit write_first);
+     int port_delay;
+-    int reached;
++    int reached = 0;
++    int written = 0;
++    int settled_at;
+     int earliest;
++    logic [31:0] earlier = result[lane];
++    logic [31:0] word;
+     measure_port_delay(port_delay);
+-    realign(group == 0 ? 2'b01 : 2'b10);
+-    reached = request_cycle + port_delay;
++
++    // in the host's order (REALIGN, TRAIN, FIFO_DATA read, DELAY write) the write reaches the core after the
++    // group settles and cannot show a lane valid too early, so with write_first the lane is armed before the
++    // reload, its sender trains only once the load has reached the group, and its earlier result goes back
++    // under the new load number at once, to be accepted only if the lane has measured that latency again
++    expect_results(16'(1) << lane);
++    if (write_first) begin
++      reg_write(REG_TRAIN, 32'(1) << lane);
++      fork
++        begin
++          @(request_raised);
++          reached = request_cycle + port_delay;
++          while (cycle < reached + 12)
++            core_step();
++          send_mode[lane] = SEND_TRAIN;
++          repeat (12) core_step();
++          send_mode[lane] = SEND_DATA;
++        end
++        realign(group == 0 ? 2'b01 : 2'b10);
++      join
++      word = {load_number[group], earlier[23:0]};
++    end else begin
++      realign(group == 0 ? 2'b01 : 2'b10);
++      reached = request_cycle + port_delay;
++      send_mode[lane] = SEND_TRAIN;
++      reg_write(REG_TRAIN, 32'(1) << lane);
++      repeat (12) core_step();
++      send_mode[lane] = SEND_DATA;
++      reg_read(REG_FIFO_DATA, word);
++      check_result(word);
++    end
+     first_valid[lane] = 0;
+-    write_delay(lane, {load_number[group], result[lane][23:0]});
++    fork
++      begin
++        @(request_raised);
++        written = request_cycle + port_delay;
++      end
++      write_delay(lane, word);
++    join
+     while (lane_state[lane] != LANE_FIRM && cycle < reached + 600)
+       core_step();
++    if (write_first) begin
++      reg_read(REG_FIFO_DATA, word);
++      check_result(word);
++      if (word[21] !== 1'b1 || word[19:16] !== 4'(lane) || word[31:8] !== {load_number[group], earlier[23:8]})
++        fail($sformatf("lane %0d measured %h after the reload, not the latency of its earlier result %h", lane, word,
++                       earlier));
++    end
+ 
+     // the reload leaves three cycles after the write, the load and its acknowledge cross two flops each,
+     // then come 128 cycles and the read pipeline
+-    earliest = reached + 3 + 1 + 1 + 128 + 3;
++    // slow crossings add a few cycles, so a lane valid more than ten cycles after that has waited too long
++    settled_at = reached + 3 + 1 + 1 + 128;
++    earliest = settled_at + 3;
+     if (lane_state[lane] != LANE_FIRM)
+       fail($sformatf("lane %0d not in its slot after a reload and a delay write", lane));
+     else if (first_valid[lane] < earliest)
+       fail($sformatf("lane %0d valid %0d cycles after the reload reached the core, settle time not kept",
+                      lane, first_valid[lane] - reached));
+-    else if (verbose)
+-      note($sformatf("lane %0d valid %0d cycles after the reload reached the core (port delay %0d)", lane,
+-                     first_valid[lane] - reached, port_delay));
++    if (write_first && written >= settled_at)
++      fail($sformatf("delay write of lane %0d reached the core %0d cycles after the reload, not before the group settles",
++                     lane, written - reached));
++    else if (write_first && lane_state[lane] == LANE_FIRM && first_valid[lane] > earliest + 10)
++      fail($sformatf("lane %0d valid %0d cycles after the reload reached the core, later than its group settles",
++                     lane, first_valid[lane] - reached));
++    note($sformatf("lane %0d: delay write at the core %0d cycles and first valid word %0d cycles after the reload (port delay %0d)",
++                   lane, written - reached, first_valid[lane] - reached, port_delay));
+     bring_up((group == 0 ? 16'h00FF : 16'hFF00) & ~(16'(1) << lane));
+   endtask
+ 
+@@ -3143,6 +3309,19 @@
      reg_expect(REG_LANE_STATUS, 32'h0, 32'h0000_2000, "lane 13 with an old result");
      bring_up(16'hFF00);
  
@@ -139,7 +245,7 @@
      // group B stops: reads leave the window
      for (int lane = GROUP_LANES; lane < LANES; lane++)
        lane_miss(lane, 100000);
-@@ -3179,6 +3304,48 @@
+@@ -3179,6 +3358,48 @@
      window_upper_bound();
    endtask
  
@@ -188,7 +294,7 @@
    task automatic slip_edges(int count, int slip);
      repeat (count) begin
        rx_slip[0] = slip;
-@@ -3726,6 +3893,7 @@
+@@ -3726,6 +3947,7 @@
      train(16'h0003);
      held_across_reset();
      caught_by_reset("cfg");
@@ -196,7 +302,7 @@
      full_seen_reset("cfg");
  
      // core reset with results queued, a burst under way and every slot holding a word of a disabled lane
-@@ -3783,6 +3951,7 @@
+@@ -3783,6 +4005,7 @@
      for (int slot = 0; slot < LANES; slot++)
        slot_change_until[slot] = 0;
      caught_by_reset("core");
@@ -204,7 +310,7 @@
      full_seen_reset("core");
      bring_up(16'hFFFF);
  
-@@ -3956,6 +4125,112 @@
+@@ -3956,6 +4179,112 @@
      reg_expect(REG_LANE_ENABLE, {16'h0, lane_enable}, 32'hFFFF_FFFF, "after an access dropped by a reset");
    endtask
  
