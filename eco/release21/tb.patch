@@ -225,7 +225,7 @@
      bring_up((group == 0 ? 16'h00FF : 16'hFF00) & ~(16'(1) << lane));
    endtask
  
-@@ -3143,6 +3309,19 @@
+@@ -3143,6 +3309,28 @@
      reg_expect(REG_LANE_STATUS, 32'h0, 32'h0000_2000, "lane 13 with an old result");
      bring_up(16'hFF00);
  
@@ -240,12 +240,21 @@
 +    reg_read(REG_FIFO_DATA, word);
 +    check_result(word);
 +    write_delay(0, word);
++
++    // a result that waits in its lane behind a full FIFO through reloads is refused
++    waited_in_lane(1);
++    waited_in_lane(256);
++
++    // of two results under one load only the newer is accepted
++    // the reload then clears lane 0's delay, which fits a sender time that bring_up moves
++    newer_result();
++    realign(2'b01);
 +    bring_up(16'hFFFF);
 +
      // group B stops: reads leave the window
      for (int lane = GROUP_LANES; lane < LANES; lane++)
        lane_miss(lane, 100000);
-@@ -3179,6 +3358,48 @@
+@@ -3179,6 +3367,128 @@
      window_upper_bound();
    endtask
  
@@ -291,10 +300,90 @@
 +    reg_write(REG_LANE_ERRORS, 32'h0001_0000);
 +  endtask
 +
++  task automatic waited_in_lane(int reloads);
++    logic [31:0] kept;
++    logic [31:0] word;
++    logic [7:0] measured_under;
++    bit serve = dma_serve;
++    dma_serve = 1'b0;
++    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "before a result waits in its lane through reloads");
++
++    // sixteen results fill the FIFO, and lane 0's next one stays in the lane
++    set_latency(0, 24);
++    for (int lane = 0; lane < LANES; lane++)
++      send_mode[lane] = SEND_TRAIN;
++    reg_write(REG_TRAIN, 32'h0000_FFFF);
++    repeat (400) core_step();
++    reg_expect(REG_FIFO_STATUS, 32'd16, 32'h0000_001F, "with 16 results before lane 0 measures again");
++    reg_write(REG_TRAIN, 32'h0000_0001);
++    repeat (300) core_step();
++    for (int lane = 0; lane < LANES; lane++)
++      send_mode[lane] = SEND_DATA;
++    measured_under = load_number[0];
++    reg_expect(REG_TRAIN, 32'h0000_0001, 32'h0000_FFFF, "with lane 0's result waiting behind a full FIFO");
++    reg_read(REG_DELAY, kept);
++
++    for (int i = 0; i < reloads; i++)
++      realign(2'b01);
++    wait_settled();
++    reg_expect(REG_TRAIN, 32'h0000_0001, 32'h0000_FFFF,
++               $sformatf("with lane 0's result still in its lane after %0d reloads", reloads));
++
++    // the first read makes room, and the waiting result enters behind the other fifteen
++    for (int i = 0; i < 17; i++) begin
++      reg_read(REG_FIFO_DATA, word);
++      if (word[21] !== 1'b1 || word[19:16] !== 4'(i % 16))
++        fail($sformatf("FIFO_DATA read %0d after %0d reloads gives %h, not a result of lane %0d", i, reloads, word,
++                       i % 16));
++    end
++    reg_expect(REG_TRAIN, 32'h0, 32'h0000_FFFF, "after lane 0's waiting result entered the FIFO");
++    reg_expect(REG_FIFO_STATUS, 32'h200, 32'h0000_031F, "after the full FIFO was read out");
++    reg_write(REG_FIFO_STATUS, 32'h200);
++    if (word[31:24] !== measured_under || word[7:0] < 12 || word[7:0] > 116 || word[20] !== 1'b0)
++      fail($sformatf("word %h that waited in lane 0 through %0d reloads is not an acceptable result under load number %0d",
++                     word, reloads, measured_under));
++
++    reg_write(REG_DELAY, word);
++    reg_expect(REG_LANE_ERRORS, 32'h0001_0000, 32'h0001_0000,
++               $sformatf("after lane 0's result that waited in the lane through %0d reloads was written to DELAY", reloads));
++    reg_expect(REG_DELAY, {24'h0, kept[7:0]}, 32'hFF20_00FF,
++               $sformatf("of lane 0 after its result that waited in the lane through %0d reloads was written", reloads));
++    reg_write(REG_LANE_ERRORS, 32'h0001_0000);
++    dma_serve = serve;
++  endtask
++
++  task automatic newer_result();
++    logic [31:0] kept;
++    logic [31:0] older;
++    logic [31:0] newer;
++    reg_read(REG_DELAY, kept);
++    set_latency(0, 34);
++    queue_result(0);
++    reg_read(REG_FIFO_DATA, older);
++    check_result(older);
++    set_latency(0, 44);
++    queue_result(0);
++    reg_read(REG_FIFO_DATA, newer);
++    check_result(newer);
++    if (newer[31:24] !== older[31:24] || newer[15:8] === older[15:8])
++      fail($sformatf("lane 0's results %h and %h are not two latencies under one load", older, newer));
++
++    reg_write(REG_DELAY, older);
++    reg_expect(REG_LANE_ERRORS, 32'h0001_0000, 32'h0001_0000, "after lane 0's older result of one load was written");
++    reg_expect(REG_DELAY, kept, 32'hFF20_00FF, "of lane 0 after its older result of one load was written");
++    reg_write(REG_LANE_ERRORS, 32'h0001_0000);
++    write_delay(0, newer);
++    reg_write(REG_DELAY, older);
++    reg_expect(REG_LANE_ERRORS, 32'h0001_0000, 32'h0001_0000, "after lane 0's older result followed its newer one");
++    reg_expect(REG_DELAY, {newer[31:24], 2'b00, 1'b1, 13'h0, newer[7:0]}, 32'hFF20_00FF,
++               "of lane 0 after its older result followed its newer one");
++    reg_write(REG_LANE_ERRORS, 32'h0001_0000);
++  endtask
++
    task automatic slip_edges(int count, int slip);
      repeat (count) begin
        rx_slip[0] = slip;
-@@ -3726,6 +3947,7 @@
+@@ -3726,6 +4036,7 @@
      train(16'h0003);
      held_across_reset();
      caught_by_reset("cfg");
@@ -302,7 +391,7 @@
      full_seen_reset("cfg");
  
      // core reset with results queued, a burst under way and every slot holding a word of a disabled lane
-@@ -3783,6 +4005,7 @@
+@@ -3783,6 +4094,7 @@
      for (int slot = 0; slot < LANES; slot++)
        slot_change_until[slot] = 0;
      caught_by_reset("core");
@@ -310,7 +399,7 @@
      full_seen_reset("core");
      bring_up(16'hFFFF);
  
-@@ -3956,6 +4179,112 @@
+@@ -3956,6 +4268,112 @@
      reg_expect(REG_LANE_ENABLE, {16'h0, lane_enable}, 32'hFFFF_FFFF, "after an access dropped by a reset");
    endtask
  
