@@ -225,7 +225,7 @@
      bring_up((group == 0 ? 16'h00FF : 16'hFF00) & ~(16'(1) << lane));
    endtask
  
-@@ -3143,6 +3309,28 @@
+@@ -3143,6 +3309,36 @@
      reg_expect(REG_LANE_STATUS, 32'h0, 32'h0000_2000, "lane 13 with an old result");
      bring_up(16'hFF00);
  
@@ -246,15 +246,23 @@
 +    waited_in_lane(256);
 +
 +    // of two results under one load only the newer is accepted
-+    // the reload then clears lane 0's delay, which fits a sender time that bring_up moves
 +    newer_result();
-+    realign(2'b01);
++
++    // a lane keeps the result that entered the FIFO while its next one waits behind a full FIFO
++    held_while_next_waits(0);
++    held_while_next_waits(1);
++
++    // a delay write reaches only its own group, even where the other group's lane would accept the word
++    delay_write_own_group(0);
++
++    // the reloads clear the delays, which fit sender times that bring_up moves
++    realign(2'b11);
 +    bring_up(16'hFFFF);
 +
      // group B stops: reads leave the window
      for (int lane = GROUP_LANES; lane < LANES; lane++)
        lane_miss(lane, 100000);
-@@ -3179,6 +3367,128 @@
+@@ -3179,6 +3375,238 @@
      window_upper_bound();
    endtask
  
@@ -380,10 +388,120 @@
 +    reg_write(REG_LANE_ERRORS, 32'h0001_0000);
 +  endtask
 +
++  task automatic measure_lanes(logic [15:0] mask);
++    for (int lane = 0; lane < LANES; lane++)
++      if (mask[lane])
++        send_mode[lane] = SEND_TRAIN;
++    expect_results(mask);
++    reg_write(REG_TRAIN, {16'h0, mask});
++    repeat (400) core_step();
++    for (int lane = 0; lane < LANES; lane++)
++      if (mask[lane])
++        send_mode[lane] = SEND_DATA;
++  endtask
++
++  task automatic held_while_next_waits(int group);
++    logic [15:0] lanes = group == 0 ? 16'h00FF : 16'hFF00;
++    logic [31:0] held [LANES];
++    logic [31:0] newer [LANES];
++    logic [31:0] word;
++    bit serve = dma_serve;
++    dma_serve = 1'b0;
++    reg_expect(REG_FIFO_STATUS, 32'h0, 32'h0000_011F, "before results wait behind a full FIFO");
++    reg_write(REG_LANE_ERRORS, 32'hFFFF_0000);
++
++    // each lane of the group has a result read from the FIFO
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane])
++        set_latency(lane, 40);
++    measure_lanes(lanes);
++    for (int i = 0; i < GROUP_LANES; i++) begin
++      reg_read(REG_FIFO_DATA, word);
++      check_result(word);
++      held[word[19:16]] = word;
++    end
++
++    // the other group fills the FIFO, and the group's next results wait in their lanes
++    measure_lanes(~lanes);
++    measure_lanes(~lanes);
++    reg_expect(REG_FIFO_STATUS, 32'd16, 32'h0000_001F, $sformatf("filled by the lanes beside group %0d", group));
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane])
++        set_latency(lane, 50);
++    measure_lanes(lanes);
++    reg_expect(REG_TRAIN, {16'h0, lanes}, 32'h0000_FFFF, $sformatf("with group %0d's next results behind a full FIFO", group));
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane])
++        write_delay(lane, held[lane]);
++    reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_0000,
++               $sformatf("after group %0d's held results were written while the next ones waited", group));
++
++    // the waiting results enter as the FIFO drains and take the place of the held ones
++    for (int i = 0; i < 16 + GROUP_LANES; i++) begin
++      reg_read(REG_FIFO_DATA, word);
++      check_result(word);
++      if (lanes[word[19:16]])
++        newer[word[19:16]] = word;
++    end
++    reg_expect(REG_TRAIN, 32'h0, 32'h0000_FFFF, $sformatf("after group %0d's waiting results entered the FIFO", group));
++    reg_write(REG_FIFO_STATUS, 32'h200);
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane]) begin
++        if (newer[lane][15:8] === held[lane][15:8])
++          fail($sformatf("lane %0d measured latency %0d twice, so its older result cannot be told apart", lane,
++                         held[lane][15:8]));
++        reg_write(REG_DELAY + 12'(lane), held[lane]);
++      end
++    reg_expect(REG_LANE_ERRORS, {lanes, 16'h0}, 32'hFFFF_0000,
++               $sformatf("after group %0d's older results were written once the newer ones had entered the FIFO", group));
++    reg_write(REG_LANE_ERRORS, 32'hFFFF_0000);
++    for (int lane = 0; lane < LANES; lane++)
++      if (lanes[lane])
++        write_delay(lane, newer[lane]);
++    reg_expect(REG_LANE_ERRORS, 32'h0, 32'hFFFF_0000, $sformatf("after group %0d's newer results were written", group));
++    dma_serve = serve;
++  endtask
++
++  task automatic delay_write_own_group(int lane);
++    int partner = lane + GROUP_LANES;
++    logic [31:0] word [2];
++    logic [31:0] read_word;
++    logic [15:0] pair = (16'(1) << lane) | (16'(1) << partner);
++    for (int reloads = 0; load_number[0] != load_number[1] && reloads < 256; reloads++)
++      realign(2'b01);
++    wait_settled();
++
++    // both lanes hold a result of one latency under one load number
++    set_latency(lane, 40);
++    set_latency(partner, 40);
++    for (int attempt = 0; attempt < 2; attempt++) begin
++      measure_lanes(attempt == 0 ? pair : 16'(1) << partner);
++      for (int i = attempt; i < 2; i++) begin
++        reg_read(REG_FIFO_DATA, read_word);
++        check_result(read_word);
++        word[read_word[19:16] == partner] = read_word;
++      end
++      if (word[1][15:8] == word[0][15:8])
++        break;
++      sender_time[partner] = sender_time[partner] + 24'(word[1][15:8]) - 24'(word[0][15:8]);
++    end
++    if (word[1][15:8] !== word[0][15:8] || word[1][31:24] !== word[0][31:24] || word[1][7:0] === word[0][7:0])
++      fail($sformatf("results %h of lane %0d and %h of lane %0d do not share a latency and number with two delays",
++                     word[0], lane, word[1], partner));
++
++    write_delay(partner, word[1]);
++    write_delay(lane, word[0]);
++    reg_expect(REG_DELAY + 12'(partner), {word[1][31:24], 2'b00, 1'b1, 13'h0, word[1][7:0]}, 32'hFF20_00FF,
++               $sformatf("of lane %0d after a delay write to lane %0d", partner, lane));
++    write_delay(partner, word[1]);
++    reg_expect(REG_DELAY + 12'(lane), {word[0][31:24], 2'b00, 1'b1, 13'h0, word[0][7:0]}, 32'hFF20_00FF,
++               $sformatf("of lane %0d after a delay write to lane %0d", lane, partner));
++  endtask
++
    task automatic slip_edges(int count, int slip);
      repeat (count) begin
        rx_slip[0] = slip;
-@@ -3726,6 +4036,7 @@
+@@ -3726,6 +4154,7 @@
      train(16'h0003);
      held_across_reset();
      caught_by_reset("cfg");
@@ -391,7 +509,7 @@
      full_seen_reset("cfg");
  
      // core reset with results queued, a burst under way and every slot holding a word of a disabled lane
-@@ -3783,6 +4094,7 @@
+@@ -3783,6 +4212,7 @@
      for (int slot = 0; slot < LANES; slot++)
        slot_change_until[slot] = 0;
      caught_by_reset("core");
@@ -399,7 +517,7 @@
      full_seen_reset("core");
      bring_up(16'hFFFF);
  
-@@ -3956,6 +4268,112 @@
+@@ -3956,6 +4386,112 @@
      reg_expect(REG_LANE_ENABLE, {16'h0, lane_enable}, 32'hFFFF_FFFF, "after an access dropped by a reset");
    endtask
  
