@@ -602,8 +602,8 @@ collision is driven. The testbench of release 1.1, which ``make eco-src``
 patches from the released one, adds run ``status`` and the slot status checks.
 The testbench of release 1.4 (``make metal-src``) adds the checks of ``FIFO_STATUS``
 bit 9 to runs ``dma``, ``resets`` and ``registers``. The testbench of release 2.1
-(``make release21-src``) adds the last three cases of the table to runs ``dma``,
-``resets`` and ``errors``. Whether the set or a clearing
+(``make release21-src``) adds the last eight cases of the table to runs ``dma``,
+``resets``, ``errors`` and ``registers``. Whether the set or a clearing
 write wins in one cycle cannot be seen at the ports, since the FIFO still holds 16
 entries at the next edge either way. The bench drives that collision and checks its
 outcome, and the reference model's tests check the rule cycle by cycle.
@@ -695,3 +695,13 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``resets``
    * - A result held in the FIFO through one reload and through 256 reloads, then written to ``DELAY``, and a fresh result after them
      - ``errors``
+   * - A result that waits in its lane behind a full FIFO through one reload and through 256 reloads, then written to ``DELAY``
+     - ``errors``
+   * - Two results of one lane under one load with different latencies, the older written before and after the newer
+     - ``errors``
+   * - A lane's result written to ``DELAY`` while its next result waits in the lane behind a full FIFO, and again after that result has entered the FIFO
+     - ``errors``
+   * - ``DELAY`` written while the lane of the same number in the other group holds a result with the same latency and load number
+     - ``errors``
+   * - Lane measured again after a reload and its delay accepted before the group settles, valid from the settle time on
+     - ``registers``
