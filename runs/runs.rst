@@ -1008,3 +1008,33 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-2.1-tests.rst``
+   * - ``tb2`` first (sign-off ``--only lock,design,bench,coverage,mutants`` of release 2.1)
+     - ``eb2affc``
+     - bench, 18 of 21 items, every run passed and three pending rows stood over nothing; coverage passed; mutants passed with three survivors
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1-tests.rst``
+   * - ``tb2`` (sign-off ``--only lock,design,bench,coverage,mutants`` of release 2.1)
+     - ``1d1128a``
+     - SIGNOFF PARTIAL, bench 18 of 18, lines 709 of 709, branches 337 of 339, mutants 29 of 30 and 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1-tests.rst``
+   * - ``tb2_rel20`` (four-state simulator, runs ``dma``, ``resets``, ``errors``, ``registers``)
+     - ``1d1128a``, the release 2.0 sources under the release 2.1 bench
+     - ``dma``, ``resets`` and ``errors`` fail with their new tests, ``registers`` passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1-tests.rst``
