@@ -997,6 +997,14 @@ of its own. The controller reads every word from ``FIFO_DATA`` (``0x060``) throu
 the chip's path to the register port. The words left count down as they are read there. The
 request rules and an example are in ``doc/interface.rst`` (DMA requests).
 
+While a transfer is active (``DMA_CTRL`` bit 31 set), only the controller may read
+``FIFO_DATA``. A read by the host can take the word that a request was just
+raised for, and the controller then reads zero from an empty FIFO. The host must
+write ``DMA_CTRL`` only while bit 31 is clear or while the controller's channel
+is disabled. The write is performed two ``clk_cfg`` edges after the edge that
+samples it, and a request of the old transfer can rise in between and is then
+dropped without a clear, while the controller may already be serving it.
+
 ``dma_clr`` enters the request logic on ``clk_cfg`` without a synchronizer. A
 request drops in the cycle after ``dma_clr`` is sampled high, and no new request
 is raised while it is high. The clear must therefore be high at one rising edge
@@ -1048,6 +1056,12 @@ after a group's reset its own group is reloaded. The chip must observe these
 rules:
 
 - A reset input can be asserted at any time and in any order with the others.
+- Each reset input must stay low for at least four cycles of the slowest clock
+  that it resets: 40 ns for ``rst_core_n`` and ``rst_cfg_n``, and 4 ns for
+  ``rst_rxa_n`` and ``rst_rxb_n``. A shorter pulse on ``rst_cfg_n`` can let the
+  ``clk_core`` side of the FIFO leave reset before the ``clk_cfg`` side enters it,
+  so a ``FIFO_DATA`` read in flight can return a new result in place of the
+  oldest one and that result is read again after the reset.
 - The clocks of every domain that an input affects must run while it is asserted
   and while it is released, because both reach the logic through clocked flops.
   ``rst_core_n`` affects all four clocks, and each other input affects its own

@@ -232,8 +232,8 @@ drives zero on bits 63:60.
      - zero
      -
 
-Both bits belong to the word of the same cycle and leave with the same
-``T + TARGET + 4`` timing. They are low while the lane that feeds the slot is
+Both bits belong to the word of the same cycle and leave with it (Slot
+timing). They are low while the lane that feeds the slot is
 disabled or not aligned, and at most one of them is high. They follow
 ``XBAR_SELECT`` exactly as the word does, and after a core reset they are zero
 until the lane that feeds the slot is enabled and then aligned. ``east_valid``
@@ -252,10 +252,13 @@ Slot timing
 
 A word that its sender sent at sender time ``T`` (the time in a training word,
 and one more for each following word of that lane) is on ``east_data`` in the
-``clk_core`` cycle in which ``local_time`` equals ``T + TARGET[lane] + 4``,
-once the lane is aligned. The 4 is the read pipeline (address, RAM, crossbar,
-output register). All aligned slots of one cycle therefore carry words with equal
-``T + TARGET``. Bits 63:62 of every slot word are zero (bits 63:60 in release 1.0).
+``clk_core`` cycle in which ``local_time`` equals ``T + L + DELAY[lane] + 4``,
+once the lane is aligned. ``L`` is bits 15:8 of the accepted ``DELAY`` write, and
+the 4 is the read pipeline (address, RAM, crossbar, output register). When the
+result word is written back unchanged and ``TARGET`` has not changed since the
+queue took the result, ``DELAY`` is ``TARGET - L`` and the word leaves at
+``T + TARGET + 4``. All slots aligned that way in one cycle carry words with
+equal ``T + TARGET``. Bits 63:62 of every slot word are zero (bits 63:60 in release 1.0).
 
 Register port
 -------------
@@ -442,9 +445,9 @@ Result word
    * - 31:24
      - load number of the lane's group when it was measured
 
-Each lane holds its latest result that entered the FIFO, as long as that result
+Each lane holds its latest result taken by the queue, as long as that result
 carries the group's current load number and no reload or reset of the group has
-come since it entered. A result that was still waiting in its lane behind a full
+come since it was taken. A result that was still waiting in its lane behind a full
 FIFO when the group reloaded is never held. A write to ``DELAY`` is accepted when
 the lane holds a result, bits 15:8 equal that result's latency, bits 31:24 equal
 the group's current load number, bit 20 is zero and bits 7:0 lie from 12 to 116.
@@ -470,10 +473,12 @@ DMA requests
 ------------
 
 Writing ``DMA_CTRL`` with a length ``N`` of 1 or more starts a transfer of ``N``
-words with burst size ``B``. It drops any request that is high and replaces a
-transfer in progress. A length of 0 stops the transfer. A read of ``FIFO_DATA`` is
-taken at the ``clk_cfg`` edge E that samples its ``cfg_req`` high with the port
-idle, and it is performed and counted at E+2, the edge at which ``cfg_ack`` rises.
+words with burst size ``B``, and a length of 0 stops the transfer. An access to
+``FIFO_DATA`` or ``DMA_CTRL`` is taken at the ``clk_cfg`` edge E that samples its
+``cfg_req`` high with the port idle, and it is performed at E+2, the edge at which
+``cfg_ack`` rises. A read of ``FIFO_DATA`` is counted at E+2. A write of
+``DMA_CTRL`` replaces a transfer in progress and drops every request at E+2,
+including one that would be raised at that edge, without a clear.
 
 At most one request is high. A request is raised only when none is high, when
 ``dma_clr`` is low, when no read of ``FIFO_DATA`` is taken and not yet counted (at
@@ -502,6 +507,12 @@ each clear is sampled no earlier than the edge that takes the request's last rea
 16 results at burst 4 give three burst requests, three single requests and one
 last-single request.
 
+While ``DMA_CTRL`` bit 31 is set, only the DMA controller may read ``FIFO_DATA``.
+A request decided at the edge E of another reader's ``FIFO_DATA`` read is not held
+back, so that read can take the word that the request was raised for, and the
+controller's read then finds the FIFO empty. It returns zero, is not counted and
+sets ``FIFO_STATUS`` bit 8.
+
 Where requests meet
 -------------------
 
@@ -516,6 +527,10 @@ Where requests meet
      - The read address moves at one core edge, so the slot can repeat or skip words once. The lane stays aligned. The host disables the lane first if that matters.
    * - ``DELAY`` written while a reload of its group is pending
      - Refused, because the result carries the old load number.
+   * - ``DELAY`` write performed at the core edge that takes a new result of the same lane
+     - The write is judged against the result that the lane held before that edge. The new result is held from that edge on.
+   * - Result taken at the core edge at which a receive reset of its group (``rst_rxa_n`` or ``rst_rxb_n``) reaches the core
+     - The result enters the FIFO with the latency, lane and load number of its measurement, because the receiver's result registers have no reset. It is not held, so a ``DELAY`` write of it is refused.
    * - ``TIME`` written while lanes are aligned
      - The read made in the first cycle after the write uses the new ``local_time`` with the lanes' old delays, so that slot word can repeat or skip, or be read out of window and count as an error. The reload then ends their alignment.
    * - ``SCHEDULE`` or ``SCHED_LENGTH`` written while a swap is armed
@@ -554,6 +569,8 @@ Where requests meet
      - The bit stays set, because the set wins. No entry can leave the FIFO in that cycle, since only a read of ``FIFO_DATA`` on the same port takes one, so the FIFO still holds 16 at the next edge.
    * - ``FIFO_STATUS`` read in the first cycle in which the FIFO holds 16 entries
      - Bits 4:0 read 16 and bit 9 reads its value from before that cycle. The bit is set at the next edge.
+   * - ``DMA_CTRL`` write performed at the edge at which a request would be raised
+     - The write wins. No request is high after that edge, and the first request of the new transfer is decided at the next edge or later.
    * - ``dma_clr`` in the cycle a new result enters the FIFO
      - The request drops. The new entry counts from the next decision.
    * - ``dma_clr`` sampled at the edge E that takes the request's last read of ``FIFO_DATA``, or at E+1 or E+2
@@ -563,7 +580,7 @@ Where requests meet
    * - Two training requests for one lane before its result is queued
      - They merge into one measurement.
    * - Register access in flight when either ``rst_core_n`` or ``rst_cfg_n`` asserts
-     - An access that completes in the first two ``clk_cfg`` edges after the assertion can still be acknowledged, because the reset reaches the port logic through two timed flops. A read acknowledged then returns what it returns without the reset, and a read of ``FIFO_DATA`` the oldest result word, because the FIFO entries have no reset. Any later one is never acknowledged, and the host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect.
+     - An access that completes in the first two ``clk_cfg`` edges after the assertion can still be acknowledged, because the reset reaches the port logic through two timed flops. A read acknowledged then returns what it returns without the reset, and a read of ``FIFO_DATA`` the oldest result word, because the FIFO entries have no reset. Any later one is never acknowledged, and the host lowers ``cfg_req`` and repeats it. A core register access that already reached the core when ``rst_cfg_n`` alone asserts may take effect. A reset that falls at the edge that takes the access can give either outcome: the access is acknowledged as above, a ``FIFO_DATA`` read with the oldest result word, or it is not acknowledged.
    * - Request raised in the first ``clk_cfg`` cycle after a reset ends
      - Performed once the block has left reset. ``cfg_ack`` stays low until then.
 
@@ -575,6 +592,17 @@ and its release then reach the logic through two more flops on each clock that i
 affects, so the logic enters reset two edges after the input falls and leaves it
 two to four edges after the input rises. A reset of one domain
 also resets both sides of every crossing into or out of that domain.
+
+Every reset input must be held low for at least four cycles of the slowest clock
+that it resets. That is 40 ns (four ``clk_cfg`` cycles) for ``rst_core_n`` and
+``rst_cfg_n``, and 4 ns for ``rst_rxa_n`` and ``rst_rxb_n``, whose logic runs on
+``clk_core`` and the group's own receive clock, both at 1 GHz. A shorter pulse on
+``rst_cfg_n`` can let the ``clk_core`` side of the FIFO leave reset before the
+``clk_cfg`` side enters it. Results waiting in their lanes are then written from
+entry 0 on while a ``FIFO_DATA`` read in flight still sees the old write pointer,
+so that read can return a new result in place of the oldest one, and the new
+result is read a second time after the reset. The outcomes on this page assume
+pulses of at least that length.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +626,8 @@ Testbench runs
 
 The testbench selects one run with ``+test=NAME``. The table names the run that
 drives each collision and bound of this page and checks its outcome. Every
-collision is driven. The testbench of release 1.1, which ``make eco-src``
-patches from the released one, adds run ``status`` and the slot status checks.
+collision is driven except the three that the table lists as not driven. The
+testbench of release 1.1, which ``make eco-src`` patches from the released one, adds run ``status`` and the slot status checks.
 The testbench of release 1.4 (``make metal-src``) adds the checks of ``FIFO_STATUS``
 bit 9 to runs ``dma``, ``resets`` and ``registers``. The testbench of release 2.1
 (``make release21-src``) adds the last three cases of the table to runs ``dma``,
@@ -645,6 +673,10 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``registers``
    * - ``DELAY`` written while a reload of its group is pending
      - ``errors``
+   * - ``DELAY`` write performed at the core edge that takes a new result of the same lane
+     - not driven
+   * - Result taken at the core edge at which a receive reset of its group reaches the core
+     - not driven
    * - ``SCHEDULE`` or ``SCHED_LENGTH`` written while a swap is armed
      - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` naming a passed repetition, or written while idle
@@ -679,6 +711,8 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``dma``
    * - FIFO full seen cleared by ``rst_cfg_n`` and by ``rst_core_n`` alone in mid-traffic, and ``FIFO_STATUS`` read in the first ``clk_cfg`` cycle after each
      - ``resets``
+   * - ``DMA_CTRL`` write performed at the edge at which a request would be raised
+     - not driven
    * - ``dma_clr`` in the cycle a new result enters the FIFO
      - ``dma``
    * - Two training requests for one lane before its result is queued
