@@ -127,8 +127,8 @@ a reload request. Slots fed by a lane that is not aligned
 carry no valid, arrive or parity bit. The number is kept through receive resets
 and wraps after 256 reloads, so it cannot tell on its own a result of the current
 load from one that has waited through 256 reloads, in the host or behind a full
-FIFO. Each lane therefore holds the latency of its latest result that entered the
-FIFO, with a flag that the result carries the current load number. Every reload
+FIFO. Each lane therefore holds the latency of its latest result taken by the
+queue, with a flag that the result carries the current load number. Every reload
 and group reset clears the flag, and a result that was still waiting in its lane
 at a reload never sets it. A delay write is accepted only while the flag is set
 and the write carries the held latency and the current number. No word written
@@ -210,7 +210,8 @@ Core read pipeline
 
 The window check runs beside the address, so its result reaches the slot register
 with the word. A word with sender time ``T`` leaves in the cycle with
-``local_time = T + TARGET + 4``.
+``local_time = T + L + delay + 4``, which is ``T + TARGET + 4`` for
+``delay = TARGET - L``.
 
 Receive pipeline
 ----------------
@@ -331,8 +332,10 @@ Clock gates and enables
 Clock gates (``clock_gate``, an LVT ICG cell with its test enable on
 ``scan_mode``) gate the lane read registers and slot data registers by lane
 enable. Each gate's enable is ORed with its domain's synchronized reset, so
-synchronous resets act. The valid, arrive and parity flops are never gated and
-are forced low for a disabled lane or slot.
+synchronous resets act. From release 2.1 the 16 FIFO entry gates are the
+exception. They are enabled by a write alone, because the entries have no reset.
+The valid, arrive and parity flops are never gated and are forced low for a
+disabled lane or slot.
 
 Memories
 --------
@@ -2274,17 +2277,32 @@ sources. The ports and register map are unchanged. The sign-off configuration is
 ``signoff/link_sync_release21.toml``, which freezes release 2.0's ports, pins and
 outline.
 
+Size
+~~~~
+
+Synthesis of the release 2.1 sources at 909 ps gives 37,149 cells and
+10,711.1 um2, against release 2.0's 36,317 cells and 10,595.8 um2. Counted as the
+scan flops that replace them, the standard cells take 6,248.8 um2, 126.9 um2 more
+than in release 2.0, so the release starts at 58.81% utilization in the same core
+of 19,461.9 um2, against 58.16%. ``flow/release21.tcl`` sets ``core_utilization``
+to 0.588, and the floorplan check holds release 2.1 to 58.8% under its own outline
+(``scripts/check_floorplan.py``, outline ``release21``). The specification's 46%
+stays set aside in the compact outline, as for release 2.0.
+
 DMA requests and the FIFO_DATA read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port takes a ``FIFO_DATA`` read in the cycle after the edge that
-samples ``cfg_req`` and performs it at the next edge, so the words left and the
-read-side entries include it only from the second edge. In the cycle in which the
+The register port takes a ``FIFO_DATA`` read in the cycle after the edge E that
+samples ``cfg_req``, and performs and counts it at the second edge after E, when
+``cfg_ack`` rises. The words left and the read-side entries therefore include it
+only from that edge. In the cycle in which the
 port takes such a read it drives ``data_read_taken``, decoded from ``take``,
 ``cfg_write`` and ``cfg_addr``. The queue raises no request while
 ``data_read_taken`` or its own read strobe is high. Both are ``clk_cfg`` logic,
 and ``cfg_addr`` already feeds ``take_local`` in the same cycle, so the path adds
-a few gates to the 6 ns that the port's input delay leaves. No flop is added.
+a few gates to the 5.7 ns that the port's input delay leaves (the 10 ns period
+less 4 ns of input delay and 0.3 ns of uncertainty), less the flop's setup. No
+flop is added.
 
 FIFO entries
 ~~~~~~~~~~~~
@@ -2335,7 +2353,8 @@ lanes add 160 flops.
 
 The latency and load number come from the receiver's result registers on the
 receive clock, which hold them from the measurement until the next request, and
-that request waits until the result is taken. The core loads them only when
+that request waits until the result is taken. These registers have no reset, so a
+receive reset leaves them as they are. The core loads them only when
 ``result_take`` is high, which follows from the synchronized result toggle, as the
 queue's result word does, so the crossing is qualified and has its own entry in
 ``signoff/link_sync_release21.toml``. The compare on a delay write reads only
