@@ -53,6 +53,23 @@ repair_design
 dict for {port value} $eco_free_ports {
   set_case_analysis $value [get_ports $port]
 }
+
+# a layout can name input ports whose buffer is sized up, where a weak buffer on a long net
+# made the port's timing depend on the extraction by more than the views may differ from sign-off
+if {![info exists eco_port_buffers]} {
+  set eco_port_buffers {}
+}
+dict for {pattern master} $eco_port_buffers {
+  foreach port [get_ports $pattern] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] $master
+      }
+    }
+  }
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 
