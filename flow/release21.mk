@@ -98,3 +98,17 @@ OFFSET_LAYOUTS := --layout "Release 1.0" $(FLOW_DIR)/offsets_ss.tsv $(FLOW_DIR)/
   --layout "Release 2.1, compact outline" $(RELEASE21_DIR)/eco/offsets_ss.tsv $(RELEASE21_DIR)/eco/offsets_ff.tsv
 doc/offsets.rst: $(OFFSET_REPORTS) scripts/offset_table.py
 	python3 scripts/offset_table.py $(OFFSET_LAYOUTS) --output $@
+
+# the read-back must fail on a view whose setup arcs of dma_clr are taken out; sign-off reports no
+# setup path from that port, so only the block and parent read-backs are held to each other there
+RELEASE21_NEGATIVE_DIR = $(RELEASE21_DIR)/readback/negative
+.PHONY: release21-readback-negative
+release21-readback-negative: release21-views
+	@mkdir -p $(RELEASE21_NEGATIVE_DIR)
+	python3 scripts/readback_faults.py drop-arc --input $(RELEASE21_LAYOUT_DIR)/link_sync_ss.lib --pin dma_clr \
+	  --timing-type setup_rising --output $(RELEASE21_NEGATIVE_DIR)/link_sync_ss.lib
+	! python3 scripts/readback.py --views $(RELEASE21_LAYOUT_DIR) --signoff build/signoff/link_sync_release21 \
+	  --platform $(PLATFORM_DIR) --limits signoff/link_sync_compact.limits.toml --threads $(THREADS) --parts timing \
+	  --liberty ss=$(RELEASE21_NEGATIVE_DIR)/link_sync_ss.lib --work $(RELEASE21_NEGATIVE_DIR)/arc \
+	  > $(RELEASE21_NEGATIVE_DIR)/arc.log 2>&1
+	grep -F 'fault: func setup at ss: the parent read-back leaves the DMA inputs untimed' $(RELEASE21_NEGATIVE_DIR)/arc.log

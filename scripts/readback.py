@@ -694,7 +694,24 @@ def compare_interfaces(mode, check, corner, analysis, ports, budgets, figures, b
                 continue
             reported = timed.get((name, direction), [])
             if not reported:
-                faults.append(f"{mode} {check}: sign-off has no {check} slack on {name} {direction}s")
+                # sign-off lists the worst path into each endpoint, so a port that it times can still start
+                # none of them in one analysis; the views are then held to each other alone
+                other = "min" if analysis == "max" else "max"
+                if not any(side == other and port in members for side, port in figures):
+                    faults.append(f"{mode} {check}: sign-off has no {check} slack on {name} {direction}s")
+                    continue
+                row = {"mode": mode, "check": check, "corner": corner, "interface": name, "direction": direction,
+                       "ports": len(members), "signoff_ps": None, "signoff_worst_elsewhere": True}
+                for label, slacks in (("block", block), ("parent", parent)):
+                    row[f"{label}_ps"] = worst_of(slacks, members, analysis)
+                    if row[f"{label}_ps"] is None:
+                        faults.append(f"{mode} {check} at {corner}: the {label} read-back leaves the {name} "
+                                      f"{direction}s untimed")
+                value, wanted = row["parent_ps"], row["block_ps"]
+                if value is not None and wanted is not None and abs(value - wanted) > arguments.view_tolerance_ps:
+                    faults.append(f"{mode} {check} at {corner}: {name} {direction}s, parent slack {value:.1f} ps "
+                                  f"against block {wanted:.1f} ps, tolerance {arguments.view_tolerance_ps:g} ps")
+                rows.append(row)
                 continue
             row = {"mode": mode, "check": check, "corner": corner, "interface": name, "direction": direction,
                    "ports": len(members), "signoff_ps": min(figures[(analysis, port)] for port in reported)}
@@ -915,6 +932,8 @@ def main():
                  for key in ("signoff_ps", "block_ps", "parent_ps")}
         note = f"  ({row['block_unclocked']} ports untimed in the block read-back, clock gate held open)" \
             if row.get("block_unclocked") else ""
+        if row.get("signoff_worst_elsewhere"):
+            note = "  (not held to sign-off: its worst path into every endpoint that these ports reach starts elsewhere)"
         print(f"{row['mode']:6} {row['check']:6} {row['corner']:6} {row['interface'] + ' ' + row['direction'] + 's':28} "
               f"{row['ports']:5} {shown['signoff_ps']} {shown['block_ps']} {shown['parent_ps']}{note}")
     for note in record.get("notes", []):
