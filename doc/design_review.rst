@@ -546,62 +546,62 @@ edge. Every outcome in the table was then checked in the release 2.1 RTL
      - Severity
      - Fix
      - Covered by
-   * - R1
+   * - F1
      - A pulse of a few ns on ``rst_cfg_n`` during a ``FIFO_DATA`` read while results wait in their lanes. The ``clk_core`` side of the FIFO leaves reset before the ``clk_cfg`` side enters it and writes the waiting results from entry 0 on. The read performed at E+2 still sees the old write pointer and returns the new word of entry 0 in place of the oldest, and that word is read again after the reset. The register port was worked through the same pulse. Its core side arms only after it has seen the request level low, so it does not perform an access twice.
      - serious
      - A rule of use. Every reset input is held low for at least four cycles of the slowest clock that it resets, 40 ns for ``rst_core_n`` and ``rst_cfg_n`` and 4 ns for the receive resets, whose two clocks both run at 1 GHz (``doc/interface.rst`` and ``doc/integration.rst``, Resets).
      - The bench drives only legal input. It holds ``rst_core_n`` and ``rst_cfg_n`` low for over 40 ns and the receive resets for over 4 ns. Run ``resets``.
-   * - R2
+   * - F2
      - A ``DELAY`` write performed at the core edge that takes a new result of the same lane, and a result taken at the edge at which a receive reset reaches the core, had no stated outcome. The held result was described as the latest one that entered the FIFO, although the held registers are loaded at the take.
      - medium
      - Both outcomes are stated in ``doc/interface.rst`` (Where requests meet). The write is judged against the result held before that edge, and a result taken at the reset edge enters the FIFO but is not held. The held result is the latest one taken by the queue.
      - Not driven by the bench.
-   * - R3
+   * - F3
      - ``TARGET`` written between the take and the ``DELAY`` write, or bits 7:0 of the result word changed. The write is accepted and the word leaves at ``T + L + DELAY + 4``, not at the ``T + TARGET + 4`` that Slot timing gave for every aligned lane.
      - medium
      - Slot timing states ``local_time = T + L + DELAY + 4``, which is ``T + TARGET + 4`` when the result word is written back unchanged and ``TARGET`` has not changed since the queue took the result.
      - Every run checks ``T + TARGET + 4`` with result words written back unchanged. Run ``registers`` writes ``DELAY`` with a new value.
-   * - R4
+   * - F4
      - A ``DMA_CTRL`` write during a transfer, taken at E and performed at E+2. A request of the old transfer can rise at E+1 and is dropped at E+2 without a clear, and a request decided at E+2 met the write with no stated winner.
      - medium
      - ``doc/interface.rst`` states that the write drops every request at E+2 and wins over one raised there. ``doc/integration.rst`` (DMA controller) requires the host to write ``DMA_CTRL`` only while bit 31 is clear or with the controller's channel disabled.
      - A rule of use, and the bench drives only legal input. Run ``dma`` writes ``DMA_CTRL`` during a transfer only while its DMA controller is stalled or not serving.
-   * - R5
+   * - F5
      - A host read of ``FIFO_DATA`` during a transfer. The request decided at the read's own edge E is not held back, so ``dma_lsreq`` rises for the word that the host's read takes at E+2. The controller's read then finds the FIFO empty, returns zero and sets ``FIFO_STATUS`` bit 8.
      - medium
      - While ``DMA_CTRL`` bit 31 is set, only the DMA controller reads ``FIFO_DATA`` (``doc/interface.rst``, DMA requests, and ``doc/integration.rst``, DMA controller).
      - A rule of use, and the bench drives only legal input. In run ``dma`` the reads of ``FIFO_DATA`` during a transfer are made in the controller's role.
-   * - R6
+   * - F6
      - A result taken at the core edge at which a receive reset arrives. The plan said that the receiver's result registers hold from the measurement until the next request, and a reset was taken to change them without a toggle, so that the FIFO word and ``held_latency`` could catch reset or changing bits.
      - medium
      - None in the RTL, where the case has been the same since release 1.0. The result registers have no reset, and a lane whose result waits is not armed, so no measurement loads them before the take. The word enters the FIFO with the latency, lane and load number of its measurement and is not held, so a ``DELAY`` write of it is refused. The plan and ``doc/interface.rst`` state this.
      - Not driven at that edge. Run ``resets`` resets group A with measurements pending.
-   * - R7
+   * - F7
      - The plan gave no area for release 2.1, and the 160 added flops could break the floorplan check's 58% target.
      - medium
      - The plan gives the size: 37,149 cells and 10,711.1 um2 against 36,317 cells and 10,595.8 um2, and 58.81% starting utilization in the same core against 58.16%. ``flow/release21.tcl`` sets 0.588 and the floorplan check holds the release to 58.8%.
      - ``make release21-check-floorplan`` (outline ``release21``); ``tests/test_checks.py``, in which release 2.0's 58.16% fails release 2.1's target
-   * - R8
+   * - F8
      - The plan said that the port performs a ``FIFO_DATA`` read at the edge after the one at which it takes it, which is E+1, while ``doc/interface.rst`` and the plan's next clause say E+2.
      - low
      - The plan says that the read is performed and counted at the second edge after E, when ``cfg_ack`` rises.
      - Run ``dma`` fails a ``FIFO_DATA`` acknowledge that does not come two ``clk_cfg`` cycles after the request.
-   * - R9
+   * - F9
      - The plan gave 6 ns for the path into the request hold. The 10 ns period less 4 ns of input delay and 0.3 ns of uncertainty leaves 5.7 ns, less the flop's setup.
      - low
      - Corrected to 5.7 ns.
      - Sign-off ``slack``
-   * - R10
+   * - F10
      - No budget was given for three new paths: ``result_take`` fanning out to the 160 held flops, the 8-bit compare of a ``DELAY`` write, and the receiver's result registers into the held registers under the 909 ps bound.
      - low
-     - No figure in the plan. The slack of the three paths is read from the path classes of the release 2.1 sign-off run.
-     - Path classes of the release 2.1 sign-off run (``runs/release-2.1.rst``)
-   * - R11
+     - The plan gives the slack of each new path from the release 2.1 sign-off run.
+     - Sign-off ``slack``, run ``r21_whole2`` (``runs/release-2.1.rst``)
+   * - F11
      - The bench's reset sweep across a ``FIFO_DATA`` read starts at the edge that takes the read. A reset that falls exactly at that edge can give either outcome, so the expected result there was open.
      - low
      - ``doc/interface.rst`` states that either outcome is correct there: the read is acknowledged with the oldest word, or it is not acknowledged. The bench is unchanged, and it already fails only a late acknowledge or a wrong word.
      - Run ``resets``
-   * - R12
+   * - F12
      - The plan said that every clock gate's enable is ORed with its domain's synchronized reset. That no longer holds for the 16 FIFO entry gates.
      - low
      - The plan names them as the exception, enabled by a write alone.

@@ -2360,3 +2360,34 @@ queue's result word does, so the crossing is qualified and has its own entry in
 ``signoff/link_sync_release21.toml``. The compare on a delay write reads only
 ``clk_core`` registers.
 
+Timing
+~~~~~~
+
+The new paths have the slack below at 909 ps in the sign-off run ``r21_whole2``,
+setup at SS and hold at FF. The worst setup of the block is +36.3 ps, on a lane
+write path that the repairs do not touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup
+     - Hold
+   * - ``result_take`` into ``held_latency``, 16 loads a group
+     - +273.5 ps
+     - +21.9 ps
+   * - Load number compare into ``measurement_held``
+     - +207.7 ps
+     - +22.3 ps
+   * - Reload into ``reload_waited``
+     - +232.8 ps
+     - +20.8 ps
+   * - ``DELAY`` write acceptance, with the held latency compare
+     - +197.9 ps
+     - +19.3 ps
+   * - ``cfg_addr`` into the DMA request flops (``clk_cfg``)
+     - +5,302.1 ps
+     - +25.2 ps
+
+The hold figures are those of the scan inputs of the same flops, which bind there.
+
