@@ -51,7 +51,7 @@ signoff: all
 	$(MAKE) -k own-checks xcheck readback READBACK_REF=build/signoff/link_sync || status=1; \
 	$(SIGNOFF) run $(RELEASE21_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k release21-own-checks release21-check-floorplan release21-slvt-paths release21-xcheck release21-readback \
-	  release21-paths release21-census release21-bench-gates bench-release21 || status=1; \
+	  release21-readback-negative release21-paths release21-census release21-bench-gates bench-release21 || status=1; \
 	exit $$status
 
 # between layouts
