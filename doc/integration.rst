@@ -282,16 +282,43 @@ release 1.4's views serve it. The chip takes the views from
   chain, so the X source that release 1.4 left in capture is gone.
 - Spares: 69 groups in ``link_sync_spares.tsv``, every one free.
 
+Release 2.1, three repairs
+--------------------------
+
+Release 2.1 takes release 2.0's place in the chip with the same footprint, pins,
+pin order and supply straps (sign-off ``frozen`` against release 2.0), and the
+chip takes its views from ``build/release21/layout/``. The register map and the
+port protocols are unchanged, and the host and the DMA controller keep to the
+rules of the sections DMA controller and Resets below. The figures below are from the whole
+sign-off run ``r21_whole2`` and ``make release21-lib-compare``
+(``runs/release-2.1.rst``).
+
+- Port timing: the same 2,224 ports and 4,390 arcs as release 2.0. At SS the
+  worst input setup of the west lanes fell by 10.4 ps (131.0 ps) and that of the
+  register port rose by 75.6 ps (406.0 ps). The east array's outputs rose by
+  10.0 ps (692.6 ps worst) and ``cfg_rdata`` fell by 7.3 ps (639.6 ps). The reset
+  inputs' setup fell by up to 120 ps and still leaves 243.8 ps or more. Every path
+  through a port meets its budget in the limits, by sign-off's ``slack``.
+- Input capacitance: ``east_done[0]`` loads its driver with 11.1 fF, against at
+  most 2.6 fF for an ``east_done`` pin in release 2.0, because its first buffer
+  stands by the barrier logic, about 100 um from the pin.
+- Scan: chains 2 and 3 and chains 7 and 8 exchanged their clock domains, so
+  ``scan_in`` and ``scan_out`` bits 2, 3, 7 and 8 are timed against other clocks
+  than in release 2.0.
+- Supply and power: 145.5 mW on the workload at SS. The block's own static drop
+  is 1.68% on VDD and 1.39% on VSS, against 1.04% and 0.86%, with the same straps
+  (estimates on the memories' typical views).
+- Spares: 72 groups in ``link_sync_spares.tsv``, every one free.
+
 Hand-off views
 --------------
 
 ``make`` builds the layout, writes the views into ``build/layout/`` (the make
-variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it. It then builds
-the release 1.1 ECO and writes the same files for it into ``build/eco/layout/``,
-the 1.1 GHz grade into ``build/grade_1100/layout/``, the grade's spare base
-into ``build/grade_1100_spare/layout/``, and the metal-only fix of release 1.4 on
-that base into ``build/grade_1100_metal/layout/``.
-``make eco``, a timing-repair ECO that is not part of either release, writes the
+variable ``LAYOUT_DIR``) and writes ``doc/offsets.rst`` from it and from release
+2.1. It then builds release 2.0 into ``build/compact/layout/`` and release 2.1
+into ``build/release21/layout/``, each with the same files and the spare map.
+The views of releases 1.1 to 1.4 are built at ``f3b579e`` (release 2.0).
+``make eco``, a timing-repair ECO that is not part of any release, writes the
 release 1.0 files again from its own database.
 
 .. list-table::

@@ -1038,3 +1038,93 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-2.1-tests.rst``
+   * - ``r21a`` (release 2.1 sources through the compact flow, synthesis to the eco stage)
+     - ``0abae35``
+     - routed, eco stage; 13 gcell edges over the adjusted capacity by 13 tracks, all with free tracks
+     - +0.0317
+     - 0
+     - +0.0093
+     - 0
+     - 0
+     - 7,380
+     - ``release-2.1.rst``
+   * - ``r21_slack`` (sign-off ``--only slack,electrical`` on ``r21a``)
+     - ``0abae35``
+     - SIGNOFF PARTIAL, slack and electrical passed
+     - +0.0363
+     - 0
+     - +0.0083
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``
+   * - ``r21_floorplan1`` (``make release21-check-floorplan`` on ``r21a``)
+     - ``0abae35``
+     - 1 miss: starting utilization 58.81% against the compact outline's 58%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``
+   * - ``r21_whole1`` (whole sign-off of ``r21a``, ``--record``)
+     - ``8eef3dd``
+     - SIGNOFF PASS, 29 checks
+     - +0.0363
+     - 0
+     - +0.0083
+     - 0
+     - 0
+     - 7,380
+     - ``release-2.1.rst``
+   * - ``r21_readback1`` (``make release21-readback`` on ``r21a``)
+     - ``8eef3dd``
+     - 6 faults: east done inputs' setup 11.9 ps better in the views than in sign-off, and no sign-off setup figure for ``dma_clr``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``
+   * - ``compact_probe`` (sign-off ``--only ir,exceptions`` of release 2.0 on this machine)
+     - ``8eef3dd``
+     - SIGNOFF PARTIAL, drop 1.04% and 0.86% as recorded, 1,162 excepted endpoints
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``
+   * - ``r21b`` (east done input buffers at BUFx4 in the eco stage)
+     - ``b73d6a9``
+     - routed, eco stage
+     - +0.0317
+     - 0
+     - +0.0093
+     - 0
+     - 0
+     - 7,380
+     - ``release-2.1.rst``
+   * - ``r21_whole2`` (whole sign-off of ``r21b``, ``--record``)
+     - ``b73d6a9``
+     - SIGNOFF PASS, 29 checks
+     - +0.0363
+     - 0
+     - +0.0083
+     - 0
+     - 0
+     - 7,380
+     - ``release-2.1.rst``
+   * - ``r21_readback2`` (``make release21-readback`` and ``release21-readback-negative`` on ``r21b``)
+     - ``273c84f``
+     - read-back passed with no fault; the faulty view failed as it must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``

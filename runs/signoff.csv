@@ -105,7 +105,7 @@ link_sync_release21,bench_cycles,3000
 link_sync_release21,bench_cycles_per_step,2
 link_sync_release21,bench_lane_bits_per_cycle,64
 link_sync_release21,bench_release_latency_cycles,4
-link_sync_release21,cell_area_um2,7380.19
+link_sync_release21,cell_area_um2,7380.35
 link_sync_release21,core_area_um2,19461.9
 link_sync_release21,die_area_um2,20736.8
 link_sync_release21,excepted_endpoints,1738
@@ -113,8 +113,8 @@ link_sync_release21,exceptions,14
 link_sync_release21,hold_slack_ns,0.008342
 link_sync_release21,max_delays_ns,0.909
 link_sync_release21,period_ns,0.909
-link_sync_release21,power_mw,145.535
-link_sync_release21,setup_slack_ns,0.036334
+link_sync_release21,power_mw,145.534
+link_sync_release21,setup_slack_ns,0.036252
 link_sync_release21,synth_cells,37131
 link_sync_release21,timed_endpoints,39303
 link_sync_release21,wire_length_um,472259
