@@ -626,8 +626,9 @@ Testbench runs
 
 The testbench selects one run with ``+test=NAME``. The table names the run that
 drives each collision and bound of this page and checks its outcome. Every
-collision is driven except the three that the table lists as not driven. The
-testbench of release 1.1, which ``make eco-src`` patches from the released one, adds run ``status`` and the slot status checks.
+collision is driven except the seven that the table lists as not driven. Four
+more are driven, but part or all of their outcome is not checked, and the table
+says which part. The testbench of release 1.1, which ``make eco-src`` patches from the released one, adds run ``status`` and the slot status checks.
 The testbench of release 1.4 (``make metal-src``) adds the checks of ``FIFO_STATUS``
 bit 9 to runs ``dma``, ``resets`` and ``registers``. The testbench of release 2.1
 (``make release21-src``) adds the last eight cases of the table to runs ``dma``,
@@ -673,6 +674,8 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``registers``
    * - ``DELAY`` written while a reload of its group is pending
      - ``errors``
+   * - ``TIME`` written while lanes are aligned
+     - ``registers``, which writes ``TIME`` with every lane aligned and checks that the reload ends their alignment. The read of the first cycle after the write is not checked. The slot check treats the lanes as unaligned from before the write, and no ``ERROR_COUNT`` or ``LANE_ERRORS`` read follows.
    * - ``DELAY`` write performed at the core edge that takes a new result of the same lane
      - not driven
    * - Result taken at the core edge at which a receive reset of its group reaches the core
@@ -690,13 +693,23 @@ outcome, and the reference model's tests check the rule cycle by cycle.
    * - ``FORCE_ARRIVE`` bit and arrive word in one cycle
      - ``barrier``
    * - Clear credits and an arrive word in one cycle
-     - ``barrier``
+     - ``barrier``, for the credit only. The parity of the word is not checked, because the run never reads ``BARRIER_ERRORS`` there.
+   * - Abort in the cycle in which a step's done mask is first met
+     - not driven
    * - ``SCHEDULE`` read in the cycle of a swap
      - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` written while already armed
      - ``schedule``
    * - ``SWAP_AT`` or ``HALT_AT`` written in the cycle a halt acts
      - ``schedule``
+   * - ``SWAP_AT`` or ``HALT_AT`` naming the current repetition and acting in the cycle of its last release
+     - not driven
+   * - Clearing write to ``LANE_ERRORS`` in a cycle that sets one of its bits
+     - ``status``, not checked. The write clears bits 15:0 while reads out of window set them in every cycle, so the bit reads set afterwards whichever wins.
+   * - Clearing write to ``BARRIER_ERRORS`` or ``CREDIT_OVERFLOW`` in a cycle that sets one of its bits
+     - not driven
+   * - ``ERROR_COUNT`` written in the cycle of a count
+     - ``window``, which clears the count of a lane that counts in every cycle and checks that counting starts again. That the count of the write's own cycle is lost is not checked.
    * - FIFO push and pop in one cycle
      - ``dma``
    * - FIFO full when a result is ready
@@ -723,6 +736,8 @@ outcome, and the reference model's tests check the rule cycle by cycle.
      - ``resets``
    * - Each reset alone, in mid-traffic
      - ``resets``, ``realign``
+   * - ``TRAIN`` write that names a lane of a group in receive reset
+     - not driven
    * - ``dma_clr`` at the edge that takes the last read of a request, one edge later, and two or three edges later, at burst 1 and 4
      - ``dma``
    * - ``FIFO_DATA`` read caught by ``rst_cfg_n`` or ``rst_core_n`` alone, the reset asserted at each eighth of a ``clk_cfg`` cycle from the edge that takes the read to seven eighths after the next edge, and a ``FIFO_DATA`` read in the first ``clk_cfg`` cycle after each reset
