@@ -205,3 +205,34 @@ the RTL in the simulator through the compact bench top (``make bench-release21``
 The equivalence check of the routed netlist of ``r21a`` against the patched
 sources passed (``make release21-equiv-routed``). It was not run again on
 ``r21b``, where sign-off's ``equiv`` and ``rtl`` passed.
+
+Release build
+-------------
+
+.. code-block:: text
+
+   git clone ... && git checkout 9b0d1bc      # build/ linked to an empty folder
+   make signoff SIGNOFF_JOBS=12               # 51 minutes, no failed step (run rel21)
+
+.. code-block:: text
+
+   SIGNOFF PASS link_sync: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS link_sync_release21: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run ``rel21`` rebuilt releases 1.0 and 2.0 byte for byte (``final.def`` 203f083a
+and 49250202) and release 2.1 as e1e102be, the layout of ``r21b``, and made
+``doc/offsets.rst`` equal to the committed file. Release 2.1's ``record`` check
+passed against the figures of ``r21_whole2``. Every own check after the two runs
+passed, the read-back on a view without the setup arcs of ``dma_clr`` failing as
+it must. ``.ci/run`` on a fresh clone of ``9b0d1bc`` with an empty ``HOME`` passed
+16 of 16 steps in 8 minutes (run ``ci21``). No ``--release`` run of release 2.1
+was made.
+
+Not run
+-------
+
+The bench does not drive seven of the collisions that ``doc/interface.rst``
+specifies and checks four others only in part (its testbench runs table). The
+cause of the higher drop was not analysed. The gate-level runs start from
+registers at 0 and take no cell delays. The 1,738 excepted endpoints were not
+listed one by one.

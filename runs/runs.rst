@@ -1128,3 +1128,23 @@ sign-off command. Figures that rest on the typical-only RAM views are estimates.
      - -
      - -
      - ``release-2.1.rst``
+   * - ``rel21`` (``make signoff`` on a fresh clone)
+     - ``9b0d1bc``
+     - SIGNOFF PASS for releases 1.0 and 2.1 (29 and 30 checks), every own check passed, 51 minutes
+     - +0.0363
+     - 0
+     - +0.0083
+     - 0
+     - 0
+     - 7,380
+     - ``release-2.1.rst``
+   * - ``ci21`` (``.ci/run`` on a fresh clone, empty ``HOME``)
+     - ``9b0d1bc``
+     - 16 of 16 steps passed, 8 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-2.1.rst``
